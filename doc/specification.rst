@@ -327,6 +327,26 @@ starting utilization of the synthesized cells and the macros. The grid banks mea
 8.36 x 42.0 um, so the nine macros take 5,969 um2. The die and core figures of the current layout are
 given in the README with the run that made them.
 
+The outline is frozen with the RTL at a die of 202.5 x 162.0 um (32,805 um2), with a core of 198.18 x 157.68 um
+inside a 2.16 um margin. The starting utilization of this core is 45.5%, not 46%, because the core height snaps to
+the 2.16 um period that the rows (0.27 um) and the M4 and M5 tracks (0.048 um) share. The table below gives the
+numbers for the synthesized netlist of the RTL freeze.
+
+=============================================== ==================
+Quantity                                        Value
+=============================================== ==================
+Standard cells and macros                       8,241 + 5,969 um2
+Core area at 46%                                30,891 um2
+Core height at 46%, before snapping             156.77 um (72.58 periods)
+Core height snapped to 73 periods               157.68 um
+Core width (die aspect 1.25)                    198.18 um
+Core area and starting utilization              31,249 um2, 45.5%
+Core height snapped down to 72 periods          155.52 um, giving 46.7%
+=============================================== ==================
+
+The nearer period is taken, so the core is 1.2% larger than the target and the utilization is 0.5 points below
+it. Snapping down instead would have put it 0.7 points above.
+
 8.2 Regions
 -----------
 
