@@ -92,6 +92,18 @@ Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location, fi
 one in the ``pclk`` domain, so that no chain mixes clocks. SRAM writes are blocked while ``scan_en`` is 1, so that
 shift never corrupts the grid or the table.
 
+The write block is simulated on the routed netlist with the kit's cell models and the project's own SRAM models.
+All nine arrays are preloaded with pseudo-random words, and with ``scan_en`` held at 1 seven patterns (all ones,
+all zeros, alternating and four random ones) are shifted through every chain, each for the length of the longest
+chain. The write enable ahead of each array's ``scan_en`` gate is traced in the netlist and watched. It must be seen
+asserted together with the chip enable in at least one shift cycle, the enable at the macro pin must stay at 0, and
+every word must equal its preload at the end. Capture is simulated on the same netlist with ``scan_en`` low for one
+clock edge between loads, over four patterns, two random ones and their complements. Only flip-flops on an ungated
+clock whose data input is another chain flip-flop or an FFT input through buffers and inverters alone are compared,
+each against the value that the netlist's cells give it, and every flip-flop of the FFT pass-through must be among
+them. Capture through other logic, clock gates and SRAMs in capture, and the timing of either mode are not
+simulated, since the runs have no delays.
+
 3. Arithmetic
 =============
 

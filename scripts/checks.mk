@@ -21,8 +21,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  the check passe
   echo "PASS  the check refused the bad input"
 
 .PHONY: checks checks-bad
-checks: check-latency check-depth check-vt-share check-xcheck check-clocks check-scan
-checks-bad: check-latency-bad check-depth-bad check-vt-share-bad check-xcheck-bad check-clocks-bad check-scan-bad
+checks: check-latency check-depth check-vt-share check-xcheck check-clocks check-scan check-scan-write \
+  check-scan-capture
+checks-bad: check-latency-bad check-depth-bad check-vt-share-bad check-xcheck-bad check-clocks-bad check-scan-bad \
+  check-scan-write-bad check-scan-capture-bad
 
 # =============================================================================
 # Bank-to-lane latency in simulation
@@ -173,3 +175,93 @@ check-scan-bad:
 	@if [ ! -f $(SCAN_NETLIST) ]; then echo "FAIL  no stitched netlist: $(SCAN_NETLIST) does not exist"; exit 1; fi
 	$(PYTHON) $(CHECK_CASES)/bad_scan/tie_scan_input.py --chains $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_FOLDER)/netlist.v
 	@$(call expect_failure,$(call scan_run,$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER)),$(SCAN_FOLDER)/judge.log,^FAIL  chain  4:)
+
+# =============================================================================
+# SRAM write block under scan shift
+# =============================================================================
+
+# The routed netlist runs as in the shift check, with every SRAM preloaded.
+# The probes follow each SRAM's write-enable pin back to the gate that scan_en
+# blocks, and the bench watches that gate's enable with scan_en taken as 0.
+SCAN_WRITE_DIR      = $(CHECKS_DIR)/scan_write
+SCAN_ROUTED_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_WRITE_BENCH   := tb/scan/rlm_scan_write_tb.sv
+SCAN_WRITE_ARRAY   ?= u_grid.bank[2].u_sram.u_ram
+SCAN_WRITE_CHECK    = $(PYTHON) scripts/check_scan_write.py
+SCAN_ROUTED_LIBS     = $(addprefix --lib ,$(SLOW_LIBS) $(RVT_LIBS) $(MACRO_LIBS))
+SCAN_ROUTED_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+
+# $(call scan_models,netlist,folder): cell models and chain lengths
+scan_models = { $(SCAN_PREPARE) --netlist $(1) --out $(2) > $(2)/prepare.log || { cat $(2)/prepare.log; false; }; }
+
+# $(call scan_write_run,netlist,folder)
+scan_write_run = $(call scan_models,$(1),$(2)) && \
+  $(SCAN_WRITE_CHECK) prepare --top $(TOP) --netlist $(1) --out $(2) $(SCAN_ROUTED_LIBS) && \
+  { $(call SIM_FOURSTATE,$$(cat $(2)/plusargs)) > $(2)/write.log 2>&1 || true; } && \
+  $(SCAN_WRITE_CHECK) judge --arrays $(2)/arrays.txt --log $(2)/write.log
+
+.PHONY: check-scan-write check-scan-write-bad
+check-scan-write check-scan-write-bad: BENCH_TOP   = rlm_scan_write_tb
+check-scan-write check-scan-write-bad: BENCH_FILES = $(SCAN_WRITE_BENCH)
+check-scan-write check-scan-write-bad: BENCH_INC   = $(SCAN_FOLDER)
+check-scan-write check-scan-write-bad: RTL_INC     =
+check-scan-write check-scan-write-bad: SIM_MODELS  = $(SCAN_ROUTED_MODELS)
+check-scan-write check-scan-write-bad: RTL_FILES   = $(SCAN_FOLDER)/netlist.v
+
+check-scan-write: SCAN_FOLDER = $(SCAN_WRITE_DIR)/good
+check-scan-write:
+	@rm -rf $(SCAN_FOLDER) && mkdir -p $(SCAN_FOLDER)
+	@if [ ! -f $(SCAN_ROUTED_NETLIST) ]; then echo "FAIL  no routed netlist: $(SCAN_ROUTED_NETLIST) does not exist"; exit 1; fi
+	@cp $(SCAN_ROUTED_NETLIST) $(SCAN_FOLDER)/netlist.v
+	@$(call scan_write_run,$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER))
+
+# The bad netlist ties the scan_en input of one array's write gate to its
+# inactive level, so that array's write-enable pin follows the ungated enable.
+check-scan-write-bad: SCAN_FOLDER = $(SCAN_WRITE_DIR)/bad
+check-scan-write-bad:
+	@rm -rf $(SCAN_FOLDER) && mkdir -p $(SCAN_FOLDER)
+	@if [ ! -f $(SCAN_ROUTED_NETLIST) ]; then echo "FAIL  no routed netlist: $(SCAN_ROUTED_NETLIST) does not exist"; exit 1; fi
+	$(PYTHON) $(CHECK_CASES)/bad_scan/bypass_write_gate.py --top $(TOP) --array '$(SCAN_WRITE_ARRAY)' \
+	  $(SCAN_ROUTED_LIBS) $(SCAN_ROUTED_NETLIST) $(SCAN_FOLDER)/netlist.v
+	@$(call expect_failure,$(call scan_write_run,$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER)),$(SCAN_FOLDER)/judge.log,^FAIL  array $(subst [,\[,$(subst ],\],$(subst .,\.,$(SCAN_WRITE_ARRAY)))): [0-9]+ of [0-9]+ words changed)
+
+# =============================================================================
+# Scan capture through register paths
+# =============================================================================
+
+# Between loads scan_en drops for one clock edge. The flops compared are those
+# whose data input is another chain flop or an FFT input through buffers and
+# inverters alone, and each must capture what the netlist's cells give it.
+SCAN_CAPTURE_DIR    = $(CHECKS_DIR)/scan_capture
+SCAN_CAPTURE_BENCH := tb/scan/rlm_scan_capture_tb.sv
+
+# $(call scan_capture_run,netlist,folder)
+scan_capture_run = $(call scan_models,$(1),$(2)) && \
+  $(SCAN_WRITE_CHECK) capture-prepare --top $(TOP) --netlist $(1) --chains $(SCAN_CHAINS) --out $(2) \
+    $(SCAN_ROUTED_LIBS) && \
+  { $(call SIM_FOURSTATE,$$(cat $(2)/plusargs)) > $(2)/capture.log 2>&1 || true; } && \
+  $(SCAN_WRITE_CHECK) capture-judge --pairs $(2)/pairs.txt --log $(2)/capture.log
+
+.PHONY: check-scan-capture check-scan-capture-bad
+check-scan-capture check-scan-capture-bad: BENCH_TOP   = rlm_scan_capture_tb
+check-scan-capture check-scan-capture-bad: BENCH_FILES = $(SCAN_CAPTURE_BENCH)
+check-scan-capture check-scan-capture-bad: BENCH_INC   = $(SCAN_FOLDER)
+check-scan-capture check-scan-capture-bad: RTL_INC     =
+check-scan-capture check-scan-capture-bad: SIM_MODELS  = $(SCAN_ROUTED_MODELS)
+check-scan-capture check-scan-capture-bad: RTL_FILES   = $(SCAN_FOLDER)/netlist.v
+
+check-scan-capture: SCAN_FOLDER = $(SCAN_CAPTURE_DIR)/good
+check-scan-capture:
+	@rm -rf $(SCAN_FOLDER) && mkdir -p $(SCAN_FOLDER)
+	@if [ ! -f $(SCAN_ROUTED_NETLIST) ]; then echo "FAIL  no routed netlist: $(SCAN_ROUTED_NETLIST) does not exist"; exit 1; fi
+	@cp $(SCAN_ROUTED_NETLIST) $(SCAN_FOLDER)/netlist.v
+	@$(call scan_capture_run,$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER))
+
+# The bad netlist holds SE high on eight flops of the FFT pass-through, which
+# then shift in the capture cycle instead of capturing.
+check-scan-capture-bad: SCAN_FOLDER = $(SCAN_CAPTURE_DIR)/bad
+check-scan-capture-bad:
+	@rm -rf $(SCAN_FOLDER) && mkdir -p $(SCAN_FOLDER)
+	@if [ ! -f $(SCAN_ROUTED_NETLIST) ]; then echo "FAIL  no routed netlist: $(SCAN_ROUTED_NETLIST) does not exist"; exit 1; fi
+	$(PYTHON) $(CHECK_CASES)/bad_scan/tie_scan_enable.py $(SCAN_ROUTED_NETLIST) $(SCAN_FOLDER)/netlist.v
+	@$(call expect_failure,$(call scan_capture_run,$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER)),$(SCAN_FOLDER)/judge.log,^FAIL  capture u_fft\.stage2_data\[[0-7]\])
