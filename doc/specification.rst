@@ -392,10 +392,53 @@ placed over the bank block.
 --------------
 
 Signals route on M1 to M7. VDD and VSS run as an M8 and M9 mesh, which forms the block's supply pins, joined to the
-M1 rails by M5 straps and by M6 straps outside the bank block. The grid is sized for the whole block: 21 mW of SRAM
-(2.5 mW for each grid bank and 1 mW for the table) and about 30 mW of logic, of which the clock load of some 10,000
-flip-flops is about 15 mW. At 51 mW and 0.7 V each rail carries about 73 mA, and the 2% limit allows 14 mV of static
-drop.
+M1 rails by M5 straps and by M6 straps outside the bank block. The straps are given below.
+
+====== =========== ========= ==============================================
+Layer  Width (um)  Pitch     Use
+====== =========== ========= ==============================================
+M1, M2 0.018       0.54 um   row rails, followpins
+M5     0.120       2.16 um   vertical straps, joined to M6 and to M8
+M6     0.288       5.40 um   horizontal straps, none over the bank block
+M7     0.544       10.80 um  vertical straps
+M8     1.600       10.80 um  horizontal mesh and supply pins
+M9     1.600       10.80 um  vertical mesh and supply pins
+====== =========== ========= ==============================================
+
+The grid was first sized for 51 mW: 21 mW of SRAM (2.5 mW for each grid bank and 1 mW for the table, as the
+requirements assume) and about 30 mW of logic. The workload of the signed-off layout draws 64.1 mW, split as
+follows (sign-off run r10).
+
+=================================== ========== ==========================================================
+Part                                Power      Note
+=================================== ========== ==========================================================
+Grid banks                          43.9 mW    5.49 mW each: 2.99 mW from the SRAM view at the workload's
+                                               activity, plus the assumed 2.5 mW
+BLER table                          4.0 mW     2.99 mW from its view, plus the assumed 1.0 mW
+Clock network                       3.7 mW
+Flip-flops                          7.6 mW
+Combinational logic                 4.9 mW
+Total                               64.1 mW    92 mA on each rail at 0.7 V
+=================================== ========== ==========================================================
+
+Logic draws 16.2 mW, about half of the first estimate. The macros draw more than assumed, because sign-off adds the
+assumed macro power to what the SRAM view itself gives. Each grid bank takes 7.8 mA through its M4 supply pins,
+which reach the mesh by M4-M5 and M5-M8 vias of the macro grid, so the largest drop of the block is found at the
+banks. The static drop at 64.1 mW, with the mesh fed over its M9 pins, is given below.
+
+================================== =========== ===========
+Location                           VDD         VSS
+================================== =========== ===========
+Grid bank supply pins (worst)      5.9 mV      5.3 mV
+BLER table supply pins             3.1 mV      1.8 mV
+Standard cells, worst              3.2 mV      3.3 mV
+Standard cells, 99th percentile    1.5 mV      1.5 mV
+Standard cells, mean               0.3 mV      0.2 mV
+================================== =========== ===========
+
+The limit of 2% is 14 mV on each rail. The block uses 0.84% (5.9 mV), so 8.1 mV, or 1.16% of the supply, is left
+for the chip grid and bumps above the block. The drop grows in proportion to the current, so the block alone
+would reach 2% only at about 150 mW, 2.4 times the workload.
 
 9. Timing budgets
 =================

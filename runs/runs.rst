@@ -115,3 +115,14 @@ tree just before the commit named, which holds the same files.
      - 0 (sign-off DRC 0)
      - 10,822
      - SIGNOFF PASS, 29 checks with record; own checks pass (37 minutes)
+   * - r10
+     - 0dbfefd
+     - GDS, full sign-off (base)
+     - +23.2 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 0)
+     - 10,822
+     - SIGNOFF PASS with the outline goal (die 32,805 um2); the layout equals r08. Drop by location and power
+       by part (specification, section 8.3); the 862 undecided points of the rtl check by register
