@@ -133,3 +133,10 @@ tools-check:
 	@for command in $(TOOL_COMMANDS); do \
 	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
 	done
+
+# =============================================================================
+# Views
+# =============================================================================
+
+# The router's first line in every view it writes; the views rule replaces it.
+PNR_STAMP := generated-by
