@@ -222,8 +222,9 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR
 
 .PHONY: signoff signoff-quick early check-floorplan check-floorplan-bad
 
-# whole run on the finished layout, then the checks that sign-off does not make
-signoff: finish
+# whole run on the finished layout and its views, then the checks that
+# sign-off does not make
+signoff: finish views
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/failed
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP) || touch $(SIGNOFF_DIR)/failed

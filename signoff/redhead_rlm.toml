@@ -111,6 +111,22 @@ stage  = "layout"
 reason = "the layout swaps every flip-flop for a scan flip-flop and stitches sixteen chains after global placement"
 
 # ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/redhead_rlm.lef"
+built     = "$build/flow/views/redhead_rlm.lef"
+
+[[rebuilt]]
+committed = "views/redhead_rlm_slow.lib"
+built     = "$build/flow/views/redhead_rlm_slow.lib"
+
+[[rebuilt]]
+committed = "views/redhead_rlm_fast.lib"
+built     = "$build/flow/views/redhead_rlm_fast.lib"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
