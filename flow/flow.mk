@@ -287,3 +287,34 @@ views: $(VIEW_FILES)
 views-update: $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
 	@mkdir -p views
 	cp $^ views/
+
+# =============================================================================
+# Pictures for the documents
+# =============================================================================
+
+# doc/ holds copies of these, which change only through doc-pictures.
+PICTURE_DIR    := $(FLOW_DIR)/pictures
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+PICTURE_SCRIPT := $(FLOW_SCRIPTS)/doc_pictures.py
+PICTURE_LEFS   := $(addprefix --lef ,$(FLOW_LEFS))
+DOC_PICTURES   := layout.png layout_routed.png layout_density.png
+
+# $(call doc_picture,kind,arguments)
+doc_picture = echo "picture   $(notdir $@)"; mkdir -p $(PICTURE_DIR); \
+  $(PICTURE_PYTHON) $(PICTURE_SCRIPT) $(1) $(PICTURE_LEFS) --out $@ $(2) > $(@:.png=.log) 2>&1 \
+  || { tail -n 20 $(@:.png=.log); exit 1; }
+
+$(PICTURE_DIR)/layout.png: $(PLACED_DEF) $(PICTURE_SCRIPT)
+	@$(call doc_picture,units,--def $(PLACED_DEF) --report $(PICTURE_DIR)/layout.units.rpt)
+
+$(PICTURE_DIR)/layout_routed.png: $(ROUTED_DEF) $(PICTURE_SCRIPT)
+	@$(call doc_picture,routed,--def $(ROUTED_DEF) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
+
+$(PICTURE_DIR)/layout_density.png: $(PLACED_DEF) $(FLOW_REPORTS)/4_place.done $(PICTURE_SCRIPT)
+	@$(call doc_picture,density,--def $(PLACED_DEF) --density $(FLOW_REPORTS)/4_place.density.csv)
+
+.PHONY: pictures doc-pictures
+pictures: $(addprefix $(PICTURE_DIR)/,$(DOC_PICTURES))
+
+doc-pictures: pictures
+	cp $(addprefix $(PICTURE_DIR)/,$(DOC_PICTURES)) doc/

@@ -30,9 +30,6 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -resolution $resolution $reports/$stage.layout.png
 
-# a small copy for the documents
-save_image -area $area -resolution [expr {[lindex $area 2] / 640.0}] $reports/$stage.layout_small.png
-
 # -----------------------------------------------------------------------------
 # Placement density
 # -----------------------------------------------------------------------------
@@ -48,11 +45,13 @@ gui::set_display_controls "Heat Maps/Placement Density" visible false
 # -----------------------------------------------------------------------------
 # Routing congestion
 # -----------------------------------------------------------------------------
-if {![info exists ::env(PICTURE_ROUTED)] || !$::env(PICTURE_ROUTED)} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -allow_congestion
+# A routed DEF carries no global routing, so the heat map would stay empty.
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  return
 }
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
