@@ -29,10 +29,15 @@ set band_y0 [expr {$bank_y1 + 0.54}]
 # the units.  Lanes 0, 1, 4 and 5 read the banks of channel A, lanes 2, 3, 6
 # and 7 those of channel B.  The estimator's block scaling writes the grid,
 # so it starts in the write corridor below the bank block, and the result
-# FIFO starts beside the BLER table, clear of channel B.  The first pattern
-# that matches a name wins.
+# FIFO starts beside the BLER table, clear of channel B.  The two FFT stages
+# are port registers, and their wire length is the same anywhere between the
+# west and east pins, so each starts in a strip at its own edge, at the
+# height of the FFT pins.  The first pattern that matches a name wins.
+set port_strip 8.0
 #            registers (regular expression)    box in um
 set guides [list \
+  fft_in     {^u_fft\.s1_}                      [list $core_x0 $bank_y0 [expr {$core_x0 + $port_strip}] $bank_y1] \
+  fft_out    {^u_fft\.stage2_}                  [list [expr {$core_x1 - $port_strip}] $bank_y0 $core_x1 $bank_y1] \
   lanes_a    {^[^.]*lane\D{0,3}[0145]\M}       [list $band_x0 $band_y0 $bank_middle $core_y1] \
   lanes_b    {^[^.]*lane\D{0,3}[2367]\M}       [list $bank_middle $band_y0 $band_x1 $core_y1] \
   writer     {^u_est[^.]*\.u_scale}            [list $core_x0 $core_y0 $bank_x1 $bank_y0] \
