@@ -248,8 +248,10 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	$(FLOORPLAN_CHECK) $(PLACED_DEF)
 
 # The check must refuse a layout that breaks its rules: here the placed DEF
-# with the BLER table turned upside down.
-BAD_DEF := $(SIGNOFF_DIR)/floorplan_bad/placed.def
+# with the BLER table turned upside down, and again with every spare cell
+# moved to the south-west corner of the core.
+BAD_DEF        := $(SIGNOFF_DIR)/floorplan_bad/placed.def
+BAD_SPARES_DEF := $(SIGNOFF_DIR)/floorplan_bad/spares_corner.def
 
 check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 	@mkdir -p $(dir $(BAD_DEF))
@@ -259,6 +261,13 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 	  echo "the floorplan check passed a bad layout"; exit 1; \
 	fi
 	@grep '^FAIL  macro_orientation' $(BAD_DEF).log | sed 's/^FAIL  /refused as it must be: /'
+	sed -E '/^ *- spare_/ s/PLACED \( -?[0-9]+ -?[0-9]+ \)/PLACED ( 2160 2160 )/' $(PLACED_DEF) > $(BAD_SPARES_DEF)
+	@if cmp -s $(PLACED_DEF) $(BAD_SPARES_DEF); then echo "no spare cell was found in $(PLACED_DEF)"; exit 1; fi
+	@cp $(basename $(PLACED_DEF)).spares.txt $(basename $(BAD_SPARES_DEF)).spares.txt
+	@if $(FLOORPLAN_CHECK) $(BAD_SPARES_DEF) > $(BAD_SPARES_DEF).log 2>&1; then \
+	  echo "the floorplan check passed a bad layout"; exit 1; \
+	fi
+	@grep '^FAIL  spare_spread' $(BAD_SPARES_DEF).log | sed 's/^FAIL  /refused as it must be: /'
 
 # =============================================================================
 # Continuous integration

@@ -174,3 +174,81 @@ The L1 controller uses the block as follows.
 
 Register ERR and MISSED tell of refused pushes and missed captures. The Redhead-RLM interface specification gives
 every register and outcome.
+
+7. Spare cells
+==============
+
+The block carries 515 spare cells, 1.0% of the 51,244 logic cells of the synthesized netlist, so that a later
+functional fix can be made in metal only. They stand in 91 groups, each with a tie cell of its own, and every spare
+is an LVT cell. The two kinds of group are listed below.
+
+====== ====== ============================================ ======================================================
+Group  Count  Cells                                        Place
+====== ====== ============================================ ======================================================
+Tile   76     INVx2, BUFx2, NAND2x1, NOR2x1, and AOI21x1   every 20 um tile of the core with at least a tenth of
+              or OAI21x1 in a checkerboard                 its area in rows, in the row nearest the tile's centre
+Unit   15     two INVx2, BUFx2, NAND2x1, NOR2x1, AOI22x1,  at the registers of ``u_jobs`` (2), ``u_regs``,
+              OAI22x1, two SDFHx1                          ``u_apb``, ``u_addr`` (1 each), ``u_cand``, ``u_accum``
+                                                           (3 each) and ``u_est`` (4)
+====== ====== ============================================ ======================================================
+
+The registers of each unit are cut across the longer side of their bounding box into slices of equal count, and a
+unit group is placed at the median register of each slice. Groups are created after the first global placement,
+ahead of repair and legalization, by a rule without random choices, so the layout repeats exactly. The spares by
+kind are given below.
+
+================ =====
+Kind             Cells
+================ =====
+Inverter         106
+Buffer           91
+NAND2            91
+NOR2             91
+AOI21 and AOI22  53
+OAI21 and OAI22  53
+Flip-flop        30
+================ =====
+
+Every name begins with ``spare_``. A tile group is named after the column and row of its tile, counted from the
+south-west corner of the core (``spare_t03_05``), and a unit group after its unit (``spare_est_2``). Each cell adds
+its kind to the group's name (``spare_t03_05_nand2``, ``spare_est_2_flop_1``), the tie cell is ``NAME_tie`` and the
+tie net ``NAME_low``.
+
+Every gate input and the D pin of every spare flip-flop are tied low by the group's TIELOx1, which is placed in line
+with the group. Gate outputs are left unconnected. Gates, tie cells and tie nets are dont_touch, so that repair
+leaves them alone, and the flip-flops are not (Redhead-RLM specification, section 8.4). The flip-flops take
+``clk`` from the ungated tree and SE from ``scan_en``, and each pair closes one of chains 0 to 14. A pair takes the
+nearest chain end among the chains with the fewest spares. Where the end of a chain inverted, the pair drives the
+port's buffer through an inverter (``scan_out_inverter_N``), so each chain still passes its data unchanged. The
+placement stage writes the chain list with the spares in it, the spare list ``4_place.spares.txt`` (name, cell and
+dont_touch) and the group report ``reports/4_place.spares.rpt``.
+
+The floorplan check holds the placed layout to the rules below. The named units are those of the unit groups.
+
+============ ========================================================================== ====================
+Rule         Limit                                                                      Placed layout
+============ ========================================================================== ====================
+Count        0.8% to 1.2% of the synthesized logic cells (buffers, tie cells and macros 515 (1.00%)
+             not counted), every kind of the table above present
+Spread       at least one spare in every 20 um tile with at least 20% of its area in    72 of 72 tiles, 5 to
+             rows                                                                       23 spares each
+Units        mean spares a tile where the named units hold most registers, at least     8.1 against 5.3
+             1.25 times the mean of the other tiles                                     (1.52)
+Ties         every spare input tied low by a tie cell within 10 um, every gate output   515 of 515
+             unconnected
+dont_touch   gates and tie cells dont_touch, flip-flops free                            576 and 30
+============ ========================================================================== ====================
+
+A metal-only fix is made in the ECO stage on the routed database, with the edit in place of the timing repair. The
+spares nearest the fix are found in the group report. Their dont_touch and that of their tie nets are cleared
+first, because the database refuses to reconnect a dont_touch instance or net. Each spare's inputs are then taken
+off the tie net and joined to the nets of the fix, and its output to the loads. A spare flip-flop keeps its clock,
+SE and chain connections. Global routing is opened with ``global_route -start_incremental``, the wires of every net
+whose pins changed are destroyed (``odb::dbWire_destroy``), and ``global_route -end_incremental`` and
+``detailed_route`` route them again. No cell is added, moved or resized and the fill stays, so the base layers are
+unchanged. Note that detailed routing may also reroute neighbouring nets, which is still a metal-only change. The
+fixed netlist must pass the equivalence check against the resynthesized RTL, and the sign-off run with the base
+layers frozen.
+
+Every spare flip-flop is in the ``clk`` domain, so a fix in the ``pclk`` half of the APB bridge finds spare gates
+but no spare register.

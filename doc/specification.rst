@@ -440,6 +440,18 @@ The limit of 2% is 14 mV on each rail. The block uses 0.84% (5.9 mV), so 8.1 mV,
 for the chip grid and bumps above the block. The drop grows in proportion to the current, so the block alone
 would reach 2% only at about 150 mW, 2.4 times the workload.
 
+8.4 Spare cells
+---------------
+
+Spare flip-flops are scan flip-flops of the ``clk`` domain. They are clocked from the ungated ``clk`` tree and
+close the ``clk`` scan chains, a pair after the last flip-flop of a chain, so every flip-flop stays on a chain. A
+fix that needs a register then finds its clock already delivered by the balanced tree, which a metal-only change
+cannot extend, and the fixed logic is still covered by scan. No functional flip-flop takes its scan input from a
+spare, so the placed netlist still pairs register for register with the synthesized one in functional mode. Spare
+gates and their tie cells are dont_touch. Spare flip-flops are not, because the clock tree builder must connect
+their clock pins and refuses a dont_touch instance. The spare cells and their rules are given in the Redhead-RLM
+integration notes, section 7.
+
 9. Timing budgets
 =================
 

@@ -123,7 +123,7 @@ $(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_scan.odb $(FLOW_SCRIPTS)/global_place.
 $(FLOW_DIR)/4_2_stitched.odb: $(FLOW_DIR)/4_1_global.odb $(FLOW_SCRIPTS)/scan_stitch.tcl
 	@$(call flow_stage,scan_stitch.tcl,4_2_stitched)
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_stitched.odb $(FLOW_SCRIPTS)/place.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_stitched.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/spares.tcl
 	@$(call flow_stage,place.tcl,4_place)
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/4_place.odb

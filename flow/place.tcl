@@ -25,6 +25,13 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_p
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Inserted ahead of repair, so that the scan_en tree and the chain wires of
+# the spare flip-flops are repaired with the rest.
+source [file dirname [info script]]/spares.tcl
+
+# -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 # scan_en reaches every flip-flop and clock gate, and gets its buffer tree

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_floorplan.py    Floorplan and scan targets on a placed DEF
+# check_floorplan.py    Floorplan, scan and spare-cell targets on a placed DEF
 # =============================================================================
-"""Hold a placed DEF of redhead_rlm to the floorplan and scan targets.
+"""Hold a placed DEF of redhead_rlm to the floorplan, scan and spare targets.
 
 Each rule prints one line, PASS or FAIL with its figure, and the script exits
 with 1 if any rule fails or cannot be judged. The targets are those of the
-Redhead-RLM specification (outline, floorplan, clocks and scan).
+Redhead-RLM specification (outline, floorplan, clocks and scan) and, for the
+spare cells, of the integration notes. A DEF carries no dont_touch, so that
+rule reads the list that the flow writes beside the DEF (4_place.spares.txt
+for 4_place.def).
 """
 
 import argparse
@@ -37,6 +40,16 @@ PCLK_CHAIN = 15
 CENTRE_SHARE = 0.1
 CHAIN_SPREAD = 0.1
 SLVT_SHARE = 0.35
+
+SPARE_PREFIX = "spare_"
+SPARE_SHARE = (0.008, 0.012)
+SPARE_KINDS = ("inv", "buf", "nand2", "nor2", "aoi", "oai", "flop")
+SPARE_TILE = 20.0
+SPARE_TILE_ROWS = 0.2
+SPARE_UNITS = ("u_jobs.", "u_regs.", "u_apb.", "u_addr.", "u_cand.", "u_accum.", "u_est.")
+SPARE_UNIT_RATIO = 1.25
+TIE_REACH = 10.0
+ROW_HEIGHT = 0.27
 
 LAYER_LEVEL = {f"M{level}": level for level in range(1, 10)}
 
@@ -208,7 +221,7 @@ def core_of(design):
     x0 = min(row[0] for row in design["rows"])
     y0 = min(row[1] for row in design["rows"])
     x1 = max(row[0] + row[2] * row[4] for row in design["rows"])
-    y1 = max(row[1] for row in design["rows"]) + 0.27
+    y1 = max(row[1] for row in design["rows"]) + ROW_HEIGHT
     return (x0, y0, x1, y1)
 
 
@@ -549,6 +562,185 @@ def trace_chains(design, masters, verdicts):
 
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+def spare_kind(master):
+    for prefix, kind in (("INV", "inv"), ("BUF", "buf"), ("NAND2", "nand2"), ("NOR2", "nor2"), ("AOI2", "aoi"),
+                         ("OAI2", "oai"), ("SDF", "flop"), ("DFF", "flop"), ("TIE", "tie")):
+        if master.startswith(prefix):
+            return kind
+    return None
+
+
+def centre_of(component, masters):
+    x0, y0, x1, y1 = box_of(component, masters)
+    return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+
+def tiles_of(core):
+    """Tiles of SPARE_TILE from the south-west corner of the core."""
+    tiles = []
+    x = core[0]
+    while x < core[2] - 1e-6:
+        y = core[1]
+        while y < core[3] - 1e-6:
+            tiles.append((x, y, min(x + SPARE_TILE, core[2]), min(y + SPARE_TILE, core[3])))
+            y += SPARE_TILE
+        x += SPARE_TILE
+    return tiles
+
+
+def row_share(tile, rows):
+    x0, y0, x1, y1 = tile
+    area = 0.0
+    for row_x, row_y, count_x, count_y, step_x in rows:
+        width = min(x1, row_x + count_x * step_x) - max(x0, row_x)
+        height = min(y1, row_y + count_y * ROW_HEIGHT) - max(y0, row_y)
+        if width > 0 and height > 0:
+            area += width * height
+    return area / ((x1 - x0) * (y1 - y0))
+
+
+def tile_index(point, tiles):
+    for index, (x0, y0, x1, y1) in enumerate(tiles):
+        if x0 <= point[0] < x1 and y0 <= point[1] < y1:
+            return index
+    return None
+
+
+def read_spare_list(path):
+    listed = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3 or words[2] not in ("0", "1"):
+                raise ValueError(f"unread line in {path}: {line.strip()}")
+            listed[words[0]] = (words[1], words[2] == "1")
+    return listed
+
+
+def check_spares(design, masters, synthesized, core, list_path, verdicts):
+    components = design["components"]
+    spares = {name: component for name, component in components.items() if name.startswith(SPARE_PREFIX)}
+    kinds = {name: spare_kind(component["master"]) for name, component in spares.items()}
+    gates = {name: spares[name] for name, kind in kinds.items() if kind != "tie"}
+
+    counts = defaultdict(int)
+    for name in gates:
+        counts[kinds[name] or "other"] += 1
+    logic = sum(count for master, count in synthesized.items()
+                if masters.get(master, {}).get("class") != "BLOCK" and not master.startswith(("BUF", "HB", "TIE")))
+    share = len(gates) / logic if logic else 0.0
+    missing = [kind for kind in SPARE_KINDS if not counts[kind]]
+    faults = ([f"no {' '.join(missing)}"] if missing else []) + ([f"{counts['other']} of no spare kind"] if counts["other"] else [])
+    verdicts.judge("spare_count", SPARE_SHARE[0] <= share <= SPARE_SHARE[1] and not faults,
+                   f"{len(gates)} spares, {100 * share:.2f}% of {logic} logic cells "
+                   f"(target {100 * SPARE_SHARE[0]:.1f}% to {100 * SPARE_SHARE[1]:.1f}%): "
+                   + ", ".join(f"{counts[kind]} {kind}" for kind in SPARE_KINDS)
+                   + (f"; {'; '.join(faults)}" if faults else ""))
+
+    unplaced = sorted(name for name, component in gates.items()
+                      if component["place"] is None or component["master"] not in masters)
+    placed = {name: centre_of(component, masters) for name, component in gates.items() if name not in unplaced}
+    tiles = tiles_of(core)
+    shares = [row_share(tile, design["rows"]) for tile in tiles]
+    held = defaultdict(int)
+    for point in placed.values():
+        index = tile_index(point, tiles)
+        if index is not None:
+            held[index] += 1
+    judged = [index for index, value in enumerate(shares) if value >= SPARE_TILE_ROWS]
+    empty = [index for index in judged if not held[index]]
+    text = (f"each of {len(judged)} tiles of {SPARE_TILE:.0f} um with at least {100 * SPARE_TILE_ROWS:.0f}% rows "
+            f"holds spares ({min((held[index] for index in judged), default=0)} to {max((held[index] for index in judged), default=0)})")
+    if empty or unplaced or not judged:
+        text = (f"{len(empty)} of {len(judged)} tiles hold no spare, such as "
+                + " ".join(f"({tiles[index][0]:.0f}, {tiles[index][1]:.0f})" for index in empty[:5])
+                + (f"; {len(unplaced)} spares unplaced" if unplaced else ""))
+    verdicts.judge("spare_spread", bool(judged) and not empty and not unplaced, text)
+
+    # A tile is near the units when their registers are most of its own.
+    named, registers = defaultdict(int), defaultdict(int)
+    for name, component in components.items():
+        if (name.startswith(SPARE_PREFIX) or component["place"] is None or component["master"] not in masters
+                or spare_kind(component["master"]) != "flop"):
+            continue
+        index = tile_index(centre_of(component, masters), tiles)
+        if index is None:
+            continue
+        registers[index] += 1
+        if name.startswith(SPARE_UNITS):
+            named[index] += 1
+    near = [index for index in judged if named[index] > registers[index] / 2]
+    other = [index for index in judged if named[index] <= registers[index] / 2]
+    if near and other:
+        near_mean = sum(held[index] for index in near) / len(near)
+        other_mean = sum(held[index] for index in other) / len(other)
+        ratio = near_mean / other_mean if other_mean else (float("inf") if near_mean else 0.0)
+        verdicts.judge("spare_units", ratio >= SPARE_UNIT_RATIO,
+                       f"{near_mean:.1f} spares a tile near the named units ({len(near)} tiles), {other_mean:.1f} elsewhere "
+                       f"({len(other)} tiles), ratio {ratio:.2f} (at least {SPARE_UNIT_RATIO})")
+    else:
+        verdicts.judge("spare_units", False, f"{len(near)} tiles near the named units and {len(other)} elsewhere, so the ratio is not judged")
+
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+    faults = []
+    for name, component in sorted(gates.items()):
+        pins = masters.get(component["master"], {}).get("pins", {})
+        if kinds[name] == "flop":
+            inputs, outputs = ["D"], []
+        else:
+            inputs = [pin for pin, info in pins.items() if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
+            outputs = [pin for pin, info in pins.items() if info["direction"] == "OUTPUT"]
+        if not inputs:
+            faults.append(f"{name} has no inputs in its LEF")
+        for pin in inputs:
+            net = net_of.get((name, pin))
+            ties = [instance for instance, _ in design["nets"].get(net, [])
+                    if spare_kind(components.get(instance, {}).get("master", "")) == "tie"]
+            if not ties:
+                faults.append(f"{name}/{pin} not tied")
+            elif component["place"] is None or components[ties[0]]["place"] is None:
+                faults.append(f"{name}/{pin} or its tie cell unplaced")
+            else:
+                (x, y), (tie_x, tie_y) = component["place"], components[ties[0]]["place"]
+                if abs(x - tie_x) + abs(y - tie_y) > TIE_REACH:
+                    faults.append(f"{name}/{pin} tied from {abs(x - tie_x) + abs(y - tie_y):.1f} um")
+        for pin in outputs:
+            loads = [connection for connection in design["nets"].get(net_of.get((name, pin)), []) if connection != (name, pin)]
+            if loads:
+                faults.append(f"{name}/{pin} drives {len(loads)} pins")
+    verdicts.judge("spare_ties", bool(gates) and not faults,
+                   f"every input of the {len(gates)} spares tied low within {TIE_REACH:.0f} um, every gate output free"
+                   if gates and not faults else f"{len(faults)} faults: {'; '.join(faults[:6])}" if faults else "no spares")
+
+    if not os.path.exists(list_path):
+        verdicts.judge("spare_dont_touch", False, f"no spare list: {list_path} does not exist")
+        return
+    try:
+        listed = read_spare_list(list_path)
+    except ValueError as error:
+        verdicts.judge("spare_dont_touch", False, str(error))
+        return
+    faults = [f"{name} not in the list" for name in sorted(set(spares) - set(listed))]
+    faults += [f"{name} not in the DEF" for name in sorted(set(listed) - set(spares))]
+    for name in sorted(set(spares) & set(listed)):
+        master, held_fast = listed[name]
+        if master != spares[name]["master"]:
+            faults.append(f"{name} is {spares[name]['master']}, listed {master}")
+        elif held_fast != (kinds[name] != "flop"):
+            faults.append(f"{name} {'dont_touch' if held_fast else 'free'}")
+    verdicts.judge("spare_dont_touch", bool(spares) and not faults,
+                   f"all {len(spares) - counts['flop']} spare gates and tie cells dont_touch, the {counts['flop']} flip-flops free"
+                   if spares and not faults else f"{len(faults)} faults: {'; '.join(faults[:6])}" if faults else "no spares")
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 def main():
@@ -576,6 +768,8 @@ def main():
             # the flow's row-cutting halo, less the rounding of placement
             halo = tuple(max(0.0, float(settings.get(name, 0.0)) - 0.01) for name in ("halo_x", "halo_y"))
             check_macros(design, masters, core, halo, verdicts)
+            check_spares(design, masters, synthesized, core,
+                         os.path.splitext(arguments.def_file)[0] + ".spares.txt", verdicts)
         check_pins(design, verdicts)
         check_layers(design, settings, text, verdicts)
         check_settings(settings, verdicts)
