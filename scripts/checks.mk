@@ -265,3 +265,46 @@ check-scan-capture-bad:
 	@if [ ! -f $(SCAN_ROUTED_NETLIST) ]; then echo "FAIL  no routed netlist: $(SCAN_ROUTED_NETLIST) does not exist"; exit 1; fi
 	$(PYTHON) $(CHECK_CASES)/bad_scan/tie_scan_enable.py $(SCAN_ROUTED_NETLIST) $(SCAN_FOLDER)/netlist.v
 	@$(call expect_failure,$(call scan_capture_run,$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER)),$(SCAN_FOLDER)/judge.log,^FAIL  capture u_fft\.stage2_data\[[0-7]\])
+
+# =============================================================================
+# Worst path of each path group
+# =============================================================================
+
+# Timed on sign-off's own parasitics of the routed layout, one session for
+# each mode and corner. PATHS_SIGNOFF may name another sign-off run of the
+# same layout.
+PATHS_DIR         = $(BUILD)/paths
+PATHS_SIGNOFF    ?= $(SIGNOFF_DIR)/$(TOP)
+PATHS_PARASITICS ?= $(PATHS_SIGNOFF)/parasitics
+PATHS_DEF        ?= $(ROUTED_DEF)
+
+# $(call path_groups,mode,corner,check,constraints)
+path_groups = echo "paths     $(1) $(2) $(3)"; \
+  PLATFORM_DIR='$(PLATFORM_DIR)' PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_CHECK=$(3) PATHS_SDC='$(4)' \
+  PATHS_DEF='$(PATHS_DEF)' PATHS_SPEF='$(PATHS_PARASITICS)/$(2).spef' PATHS_LIBERTY='$(PATHS_SIGNOFF)/liberty' \
+  PATHS_OUT='$(PATHS_DIR)' $(OPENROAD) -exit -no_splash -no_init -threads $(TOOL_THREADS) scripts/path_groups.tcl \
+  > $(PATHS_DIR)/$(1).$(2).log 2>&1 \
+  || { grep -E '^FAIL' $(PATHS_DIR)/$(1).$(2).log || tail -n 20 $(PATHS_DIR)/$(1).$(2).log; exit 1; }
+
+.PHONY: path-groups
+path-groups:
+	@rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	@$(call path_groups,func,SS,setup,$(SDC_FUNC))
+	@$(call path_groups,func,FF,hold,$(SDC_FUNC))
+	@$(call path_groups,shift,SS,setup,$(SDC_SHIFT))
+	@$(call path_groups,shift,FF,hold,$(SDC_SHIFT))
+	@{ head -n 1 $(PATHS_DIR)/func.SS.tsv; \
+	  for session in func.SS func.FF shift.SS shift.FF; do tail -n +2 $(PATHS_DIR)/$$session.tsv; done; } > $(PATHS_DIR)/paths.tsv
+	@cut -f 1,3-6,12-14 $(PATHS_DIR)/paths.tsv | column -t -s $$'\t'
+
+# =============================================================================
+# Cell growth from synthesis to the routed layout
+# =============================================================================
+CELLS_DIR = $(BUILD)/cells
+
+.PHONY: cell-growth
+cell-growth:
+	@mkdir -p $(CELLS_DIR)
+	$(PYTHON) scripts/cell_growth.py --top $(TOP) --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --global $(FLOW_DIR)/4_1_global.def --placed $(PLACED_DEF) --cts $(FLOW_DIR)/5_cts.def --routed $(ROUTED_DEF) \
+	  | tee $(CELLS_DIR)/cell_growth.txt
