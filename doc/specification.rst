@@ -406,8 +406,8 @@ M9     1.600       10.80 um  vertical mesh and supply pins
 ====== =========== ========= ==============================================
 
 The grid was first sized for 51 mW: 21 mW of SRAM (2.5 mW for each grid bank and 1 mW for the table, as the
-requirements assume) and about 30 mW of logic. The workload of the signed-off layout draws 64.1 mW, split as
-follows (sign-off run r10).
+requirements assume) and about 30 mW of logic. The workload of the signed-off layout draws 64.3 mW, split as
+follows (sign-off run r11).
 
 =================================== ========== ==========================================================
 Part                                Power      Note
@@ -415,16 +415,16 @@ Part                                Power      Note
 Grid banks                          43.9 mW    5.49 mW each: 2.99 mW from the SRAM view at the workload's
                                                activity, plus the assumed 2.5 mW
 BLER table                          4.0 mW     2.99 mW from its view, plus the assumed 1.0 mW
-Clock network                       3.7 mW
-Flip-flops                          7.6 mW
-Combinational logic                 4.9 mW
-Total                               64.1 mW    92 mA on each rail at 0.7 V
+Clock network                       3.5 mW
+Flip-flops                          7.5 mW
+Combinational logic                 5.4 mW
+Total                               64.3 mW    92 mA on each rail at 0.7 V
 =================================== ========== ==========================================================
 
-Logic draws 16.2 mW, about half of the first estimate. The macros draw more than assumed, because sign-off adds the
+Logic draws 16.4 mW, about half of the first estimate. The macros draw more than assumed, because sign-off adds the
 assumed macro power to what the SRAM view itself gives. Each grid bank takes 7.8 mA through its M4 supply pins,
 which reach the mesh by M4-M5 and M5-M8 vias of the macro grid, so the largest drop of the block is found at the
-banks. The static drop at 64.1 mW, with the mesh fed over its M9 pins, is given below.
+banks. The static drop at 64.3 mW, with the mesh fed over its M9 pins, is given below.
 
 ================================== =========== ===========
 Location                           VDD         VSS
