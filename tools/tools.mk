@@ -119,6 +119,10 @@ EQUIV_JOB = $(call EQUIV_FILL,tools/eqcheck.yaml,$(1),$(2),$(3))
 # $(call EQUIV_JOB_NETLISTS,job folder,ignored cells)
 EQUIV_JOB_NETLISTS = $(call EQUIV_FILL,tools/eqcheck_netlists.yaml,$(1),,$(2))
 
+# RTL reference against the netlist of a mutant copy of the RTL.
+# $(call EQUIV_JOB_MUTANT,job folder,hints folder)
+EQUIV_JOB_MUTANT = $(call EQUIV_FILL,tools/eqcheck_mutant.yaml,$(1),$(2),)
+
 # $(call EQUIV_RUN,job folder)
 EQUIV_RUN = cd $(1) && eqcheck --config job.yaml
 
