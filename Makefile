@@ -211,6 +211,43 @@ equiv: equiv-synth equiv-place
 equiv-synth: $(EQUIV_DIR)/synth.pass
 equiv-place: $(EQUIV_DIR)/place.pass
 
+# Each patch in tests/mutants/ plants one sign-off mutant in a copy of the RTL.
+# The copy is synthesized and its netlist proved against the RTL. A patch that
+# does not apply, a failed synthesis, a difference or an undecided proof fails.
+MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
+MUTANT_DIR     := $(BUILD)/mutants
+
+.PHONY: mutant-proofs
+mutant-proofs: private SYNTH_RUN_DIR = ../synth
+mutant-proofs:
+	@[ -n "$(strip $(MUTANT_PATCHES))" ] || { echo "no mutant patches given"; exit 1; }
+	@root=$$(realpath -m $(MUTANT_DIR)); rm -rf $$root; mkdir -p $$root; \
+	$(call EQUIV_REF,$$root/reference.v,) > $$root/reference.log 2>&1 || { tail -n 20 $$root/reference.log; exit 1; }; \
+	failed=0; \
+	for patch in $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); job=$$root/$$name; \
+	  mkdir -p $$job/source/tools $$job/in; \
+	  cp -r rtl constraints $$job/source/; cp tools/synth.tcl $$job/source/tools/; \
+	  if ! patch -s -d $$job/source -p1 < $$patch > $$job/patch.log 2>&1; then \
+	    echo "FAIL  $$name (the patch does not apply)"; failed=1; continue; \
+	  fi; \
+	  if ! ( cd $$job/source && $(SYNTH_RUN) ) > $$job/synth.log 2>&1; then \
+	    echo "FAIL  $$name (synthesis of the copy)"; failed=1; continue; \
+	  fi; \
+	  cp $$root/reference.v $$root/reference.v.boxes $$job/in/; \
+	  cp $$job/synth/$(TOP).v $$job/in/netlist.v; \
+	  cp -r $$job/synth/equivalence/hints $$job/in/hints; \
+	  $(call EQUIV_JOB_MUTANT,$$job,in/hints); \
+	  status=0; ( $(call EQUIV_RUN,$$job) ) > $$job/run.log 2>&1 || status=$$?; \
+	  verdict=$$(grep -o 'Verdict: [A-Z-]*' $$job/run.log | tail -n 1); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "pass  $$name ($$verdict)"; \
+	  else \
+	    echo "FAIL  $$name ($${verdict:-no verdict}, exit $$status, $$job/run.log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # =============================================================================
 # Sign-off and own checks
 # =============================================================================

@@ -58,7 +58,8 @@ beats. Every input bit appears on the matching ``fft_out_`` port exactly two ``c
 A word moves when ``res_valid`` and ``res_ready`` are both high at a rising ``clk`` edge. ``res_valid``, ``res_last``
 and ``res_data`` hold while ``res_valid`` is high and ``res_ready`` is low. ``res_valid`` is low while the compute
 domain is in reset and in the first cycle after it. Packets leave in the order in which their evaluations were
-queued.
+queued. The number of cycles from the start of an evaluation to its packet is not specified, apart from the limit
+in the Redhead-RLM specification, section 5.3.
 
 4. Result packet
 ================
