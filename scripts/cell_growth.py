@@ -49,7 +49,7 @@ NAMED = [
     ("hold", re.compile(r"^hold\d+$")),
     ("ports", re.compile(r"^(input|output)\d+$")),
     ("scan_enable", re.compile(r"^scan_en_port")),
-    ("scan_ends", re.compile(r"^scan_out_driver_\d+$")),
+    ("scan_ends", re.compile(r"^scan_out_(driver|inverter)_\d+$")),
     ("clock_buffers", re.compile(r"^(clkbuf_|clkload|sram_clock_buffer_)")),
 ]
 REPAIRS = [
