@@ -128,40 +128,171 @@ and was not run on each view is listed below.
 2. Placement at the top
 =======================
 
-The FFT bus enters on the west edge and leaves on the east edge, in the band from y = 22 um to y = 102 um, on M4
-and M6. Both neighbours abut, so the top routes no FFT wire of its own: the PDSCH demodulator's inputs must face
-the east pins at the same heights, and the FFT's outputs the west pins. The APB port, ``pclk`` and ``presetn`` lie
-on the west half of the north edge, the result stream on the east half, and ``clk`` and ``rst_n`` in the centre of
-the north edge. The scan ports lie on the south edge.
+The block is a rectangle of 202.5 x 162.0 um, placed in R0. Its pins are listed below by edge. Heights are measured
+from the lower edge of the block and x positions from its west edge.
+
+============ =============================================== ======== =========================================
+Edge         Pins                                            Layers   Position
+============ =============================================== ======== =========================================
+West         ``fft_in_*`` (528)                              M4, M6   y 22.1 to 101.9 um
+East         ``fft_out_*`` (528)                             M4, M6   y 22.1 to 101.9 um, at the heights of the
+                                                                      matching ``fft_in_*`` pins
+North        ``pclk``, ``presetn``, ``apb_*``                M5, M7   x 10.6 to 90.6 um
+North        ``clk``, ``rst_n``                              M7, M5   x 100.7 and 101.8 um
+North        ``res_*``                                       M5, M7   x 111.9 to 181.7 um
+South        ``scan_in[*]``, ``scan_out[*]``, ``scan_en``    M5, M7   x 8.9 to 193.6 um
+Over the die ``VDD``, ``VSS``                                M8, M9   the supply mesh (section 5)
+============ =============================================== ======== =========================================
+
+The FFT abuts the west edge and the PDSCH demodulator the east edge. Each ``fft_in_*`` pin faces the FFT output of
+the same name at the same height and layer, and each ``fft_out_*`` pin the demodulator input, so the top routes no
+FFT wire of its own and needs no channel on these two edges. The north and south edges need a routing channel for
+the APB, result, clock, reset and scan wires. The abstract blocks M1 to M9 over the whole block, so the top routes
+no signal over it and places no cell inside it. M8 and M9 over the block carry the block's own mesh, which the top
+joins at the supply pins.
 
 3. Clocks and resets
 ====================
 
-``clk`` must arrive at the pin with the FFT bus, since both pass-through stages are port registers balanced to the
-block's mean clock arrival, and the port budgets count from that arrival. The insertion delay inside the block is
-given in the README. ``pclk`` is asynchronous and needs no balancing with ``clk``. Both resets are asynchronous
-inputs that the block synchronizes. A reset pulse must last at least two cycles of its own clock to be seen, and
-either reset may be asserted alone.
+3.1 Clocks
+----------
 
-4. Power
-========
+``clk`` runs at 1.0625 GHz (941 ps) and ``pclk`` at 200 MHz (5 ns). The two are asynchronous. The insertion delay
+from each clock pin to the registers and the spread of arrivals are given below.
 
-VDD and VSS enter on the M8 and M9 mesh, which forms the block's supply pins over its whole area. The top must
-strap both layers at their full pitch. The static drop limit of 2% per rail is shared between the levels, because
-their drops add, so the top's own grid must drop less than 2% minus the block's drop given in the README.
+====== ====== ============== ================== =========== ====================
+Clock  Corner Insertion (ps) Mean at registers  Spread (ps) Port registers,
+                             (ps)                           largest offset (ps)
+====== ====== ============== ================== =========== ====================
+clk    SS     319 to 417     371                98          10.1
+clk    FF     180 to 243     215                63          7.4
+pclk   SS     117 to 134     125                18          0.6
+pclk   FF     61 to 71       66                 10          0.8
+====== ====== ============== ================== =========== ====================
 
-5. Scan
+The insertion range covers every clock pin, the SRAMs' included, with the 5% derate of the constraints
+(``make path-groups``, run r11). The SRAMs' clock pins are the earliest, because they hang on the register tree
+near its root to give their inputs hold margin. The mean and the port-register offsets are those of the sign-off
+run r11, whose largest skew between a launching and a capturing register of a timed path is 31.6 ps.
+
+Both FFT stages are port registers, balanced to the mean arrival of ``clk``. The port budgets of the FFT bus
+(380 ps outside, 533 ps inside) count from the FFT's clock edge at its own registers, so the top must give the
+block's ``clk`` pin the edge one insertion delay earlier than it gives the FFT's and the demodulator's registers.
+The Liberty models carry the insertion delay inside their arcs, so a top timed from the models sees any mismatch.
+``pclk`` needs no balancing with ``clk``.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the compute domain and ``presetn`` the APB domain. Both are asynchronous inputs, each synchronized
+in its own domain by two flip-flops and then applied as a synchronous reset, so the clock must run during reset,
+and assertion and release both take effect two clock edges later. A reset pulse must last at least two cycles of
+its own clock. The resets may come in any order, and either may be
+asserted alone. With ``rst_n`` alone asserted, the result stream is idle, every queue and snapshot is cleared and
+APB accesses are answered with PSLVERR and no effect until the APB half has seen the reset end. With ``presetn``
+alone asserted, every APB access phase is answered at once with PREADY and PSLVERR, and the compute domain goes on.
+The FFT pass-through keeps running in both cases, with its two-cycle latency. The Redhead-RLM interface
+specification, section 8, gives the outcome of every APB transfer across a reset.
+
+4. Scan
 =======
 
-The block has sixteen scan chains, stitched by location. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
-``pclk``, so no chain mixes clocks. Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``. Shift runs at
-100 MHz on both clocks with ``scan_en`` at 1. SRAM writes are blocked while ``scan_en`` is 1. Every flip-flop is
-an ASAP7 SDFH cell, which has only an inverted output, so the data inverts at each stage that the stitching
-leaves as it is. The chain lengths and the inversion of each chain are written by the flow into the chain list of
-the build.
+The block has sixteen scan chains, stitched by location, listed below. Every flip-flop is an ASAP7 SDFH cell,
+which has only an inverted output, so the data inverts at every stage of a chain.
+Each chain passes its data from ``scan_in`` to ``scan_out`` without inversion, since the stitching puts an
+inverter at the end of every chain that would otherwise invert. Chains 0 to 14 each end in a pair of spare
+flip-flops (section 7).
 
-6. Software sequence
-====================
+====== ====== ====== ===============
+Chain  Clock  Length Polarity
+====== ====== ====== ===============
+0      clk    1003   non-inverting
+1      clk    1003   non-inverting
+2      clk    1004   non-inverting
+3      clk    1003   non-inverting
+4      clk    1003   non-inverting
+5      clk    1003   non-inverting
+6      clk    1003   non-inverting
+7      clk    1004   non-inverting
+8      clk    1003   non-inverting
+9      clk    1003   non-inverting
+10     clk    1003   non-inverting
+11     clk    1003   non-inverting
+12     clk    1004   non-inverting
+13     clk    1003   non-inverting
+14     clk    1003   non-inverting
+15     pclk   89     non-inverting
+====== ====== ====== ===============
+
+Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``pclk``, so no chain mixes clocks and no lockup latch is
+needed inside the block. Shift runs at 100 MHz on both clocks, in phase, with ``scan_en`` at 1. ``scan_en`` reaches
+every flip-flop and clock gate through a buffer tree, and the shift-mode constraints give it, like every scan pin,
+4 ns of the 10 ns period outside the block. It must settle one shift period before the first shift edge and before
+the capture edge. In the functional mode ``scan_en`` is held at 0. SRAM writes are blocked while ``scan_en`` is 1.
+The chip's test controller drives ``scan_in[i]`` and reads ``scan_out[i]`` of each chain. It must give chain 15 a
+lockup latch where its own chain clock differs from ``pclk``, and it must clock ``clk`` and ``pclk`` from its shift
+clock during shift.
+
+5. Power
+========
+
+VDD and VSS enter on the M8 and M9 mesh over the whole block, with straps of 1.6 um at a pitch of 10.8 um on both
+layers. The top must strap both layers at the same pitch. The block's grid is described in the Redhead-RLM
+specification, section 8.3. The figures below are from sign-off run r11. The SRAM power is an estimate (specification, section 8.3).
+
+============================================= ==================================
+Quantity                                      Value
+============================================= ==================================
+Supply pins                                   VDD and VSS, M8 and M9 straps
+Workload power at 0.7 V, typical corner       64.3 mW (SRAMs 47.9 mW, logic
+                                              16.4 mW)
+Static drop of the block, VDD                 5.9 mV (0.84%), at grid bank 2
+Static drop of the block, VSS                 5.3 mV (0.76%), at grid bank 5
+Limit per rail, all levels together           14 mV (2%)
+Left for the levels above, VDD                8.1 mV (1.16%)
+============================================= ==================================
+
+The static drop limit of 2% per rail is shared between the levels, because their drops add. The share that is left
+for the chip grid and the bumps above the block is given in the last row.
+
+6. Programming
+==============
+
+6.1 Registers
+-------------
+
+The registers lie in the ``clk`` domain and are reached over APB at word-aligned addresses. The map is summarized
+below. The Redhead-RLM interface specification, section 5, gives every field.
+
+============= ============================= ====================================================================
+Address       Registers                     Use
+============= ============================= ====================================================================
+0x000 - 0x014 ID, STATUS, ERR, MISSED,       identification, queue levels, errors, missed captures, noise of
+              NOISE0, NOISE1                 each snapshot
+0x018 - 0x020 LNP, FLAGCFG, THRESH          evaluation settings: pilot loss terms, flag rule, Q_out and Q_in
+0x040 - 0x04C CAP0 to CAP2, CAP_PUSH        capture descriptor and its push
+0x060 - 0x070 EV0 to EV3, EV_PUSH           evaluation descriptor and its push
+0x400 - 0x7FC TABLE                         the 256 words of the BLER table
+============= ============================= ====================================================================
+
+6.2 BLER table
+--------------
+
+The table word at address 0x400 + 4 {code, bin} holds, for aggregation-level code 0 to 3 (2, 4, 8 and 16 CCEs) and
+effective-SINR bin 0 to 63 of 0.5 dB from -12 dB, the BLER in bits [15:0] as a probability in units of 2^-16, and
+in bits [31:16] the signed change of BLER to the next bin. The block interpolates linearly within a bin. The table
+is not reset and must be written before the first evaluation.
+
+The table must be calibrated on the block's own SINR scale, not on an AWGN curve. The per-RE SINR is taken from the
+noisy channel estimate without removing its noise, so at low SINR it reads about 4 dB above the true value with
+four antennas. The effective SINR saturates at 10.9 dB, because the mean mutual information saturates near 1, so
+bins above 45 are never read. The reference model builds such a table in ``logistic_table()`` of
+model/gen_cases.py, with each aggregation level's 50% point at 7.0, 5.0, 3.0 and 1.5 dB, and packs each word with
+``table_word()`` of model/rlm_model.py. A table for a real receiver is made the same way from BLER curves measured
+against the block's effective SINR, for example by running the model on link-level captures.
+
+6.3 Software sequence
+---------------------
 
 The L1 controller uses the block as follows.
 
@@ -172,11 +303,10 @@ The L1 controller uses the block as follows.
 5. Read each packet from the result stream. A packet marked invalid belongs to a capture that missed its
    occasion, so queue the capture again for a valid frame.
 
-Register ERR and MISSED tell of refused pushes and missed captures. The Redhead-RLM interface specification gives
-every register and outcome.
+Registers ERR and MISSED tell of refused pushes and missed captures.
 
-7. Spare cells
-==============
+7. Spare cells and ECO
+======================
 
 The block carries 515 spare cells, 1.0% of the 51,244 logic cells of the synthesized netlist, so that a later
 functional fix can be made in metal only. They stand in 91 groups, each with a tie cell of its own, and every spare
