@@ -8,8 +8,8 @@ Redhead-RLM design review
 The architecture plan was reviewed against the requirements alone, by working concrete cases through it. Each row
 below holds one failing case, its severity, the fix that the plan now carries and the test or run that covers it.
 Rows R1 to R14 come from the first review of the plan, and row R15 from the first synthesis of the whole block.
-Rows V1 to V4 come from a second reading of the plan, in which nothing was run. The status column says what has been
-run so far, and names the run.
+Rows V1 to V4 come from a second reading of the plan, in which nothing was run. The status column gives the final state of
+each finding with the run that covers it.
 
 2. Findings
 ===========
@@ -33,7 +33,8 @@ The table below lists every finding.
      - The estimator writes all eight banks of a row in one cycle, never in two consecutive cycles. A window waits
        only before its bank address register and carries one valid bit.
      - bench run ``workload`` (captures overlap evaluations, packets compared bit-exactly)
-     - met: ``workload`` passes bit-exactly with captures overlapping evaluations (sign-off bench 16 of 16, run full2)
+     - met: ``workload`` passes bit-exactly with captures overlapping evaluations (sign-off bench 16 of 16, runs r11
+       and r12)
    * - R2
      - An APB write issued during a compute reset was held and executed after it, and an acknowledge cleared by the
        reset was caught by the other domain only part of the time.
@@ -41,52 +42,54 @@ The table below lists every finding.
      - Reset states are synchronized into both domains, the handshake has four phases with a level acknowledge, and
        the ``clk`` half copies the transfer in its first cycle.
      - bench runs ``reset_clk`` and ``reset_pclk``
-     - met: ``reset_clk`` and ``reset_pclk`` pass in both simulators
+     - met: ``reset_clk`` and ``reset_pclk`` pass in both simulators and in the sign-off bench (runs r11 and r12)
    * - R3
      - ``scan_en`` was held by case analysis in both modes, so its network was never timed.
      - high
      - In ``shift`` mode ``scan_en`` has an input delay against the 100 MHz clocks and is buffered as a tree.
      - ``signoff run --early``; sign-off timing in ``shift`` at both corners
-     - met: shift setup +716.8 ps and hold +7.5 ps on layout r07; ``--early`` passes
+     - met: shift setup +725.2 ps and hold +6.4 ps at sign-off (run r11); ``--early`` passes in CI
    * - R4
      - A grid sized for 21 mW of SRAM alone would drop 4 to 5% with the logic's 30 mW.
      - high
      - The grid is sized for about 51 mW on an M8 and M9 mesh.
      - placed power report; sign-off ``ir``
-     - met: sign-off ``ir`` 0.68% (4.7 mV) at 63.8 mW of workload power (run full1)
+     - met: sign-off ``ir`` 0.84% (5.9 mV) at 64.3 mW of workload power (run r11); the grid is derived again at that
+       power in the specification, section 8.3
    * - R5
      - Over the bank block M6 carried the pass-through, the write data and control, 98% of its usable tracks.
      - high
      - A write corridor below the bank block feeds the channels from the south. Only the pass-through crosses the
        bank block, with no M6 power straps there.
      - global-route congestion map of the first placed run
-     - met: layout r07 routes with no router violation; the global router's last pass left 18 gcell edges over adjusted capacity by 20 tracks in all, each with free tracks, 8 of them over banks 0, 3 and 7, mostly at their pin edges
+     - met: layout r11 routes with no router violation, sign-off ``routing`` 6 of 6
    * - R6
      - A register-depth count would give 4 cycles whatever the arbitration did, and a read delayed inside the
        pipeline would reach the lane at edge 5 unseen.
      - high
      - Arbitration acts before the bank address register. An RTL assertion checks exactly four cycles.
      - the assertion in every bench run; the workload monitor's figure; the netlist depth check
-     - met: the assertion holds in every run of the project's own builds (both simulators, assertions on); the workload monitor and the netlist depth check both give 4
+     - met: the assertion holds in every run of the project's own builds (both simulators, assertions on); the
+       workload monitor and the netlist depth check both give 4 (run r11)
    * - R7
      - The BLER table in MY at the east edge faced its pins away from the candidate engine.
      - medium
      - The table is R0 in the north-east corner with its pins facing west.
      - floorplan check in CI (pin sides, macro orientation)
-     - met: the table is R0 at the north-east corner; the floorplan check passes 17 of 17 rules
+     - met: the table is R0 at the north-east corner; the floorplan check passes 22 of 22 rules (run r11)
    * - R8
      - At six or seven lanes the window start takes four values, which the half swap cannot serve.
      - medium
      - The design is for eight lanes, and the RTL stops at elaboration for any other value.
      - cell count of the first synthesis with ``LANES`` = 8
-     - met: ``LANES`` = 8, 51,319 synthesized cells (run r07)
+     - met: ``LANES`` = 8, 51,319 synthesized cells (runs r11 and r12)
    * - R9
      - The result budget left out the setup uncertainty (443 ps, not 471 ps), and a path from ``res_ready`` through
        the FIFO to the outputs would fail.
      - medium
      - ``res_ready`` drives a skid register only, and the stream's outputs come straight from registers.
      - sign-off timing on the ``res_`` ports; bench run ``backpressure``
-     - met: sign-off slack on the ``res_`` ports passes; ``backpressure`` passes
+     - met: sign-off slack on the ``res_`` ports passes (run r11); ``backpressure`` passes
    * - R10
      - With ``res_ready`` held low, both snapshots became reserved when the next capture's occasion came, and the bus
        cannot stall.
@@ -94,32 +97,35 @@ The table below lists every finding.
      - A capture that cannot write at its occasion ends as missed and is counted, and its evaluations report an
        invalid packet (see V2).
      - bench run ``backpressure`` across three or more captures
-     - met: ``backpressure`` sees three captures missed and their packets marked invalid
+     - met: ``backpressure`` sees three captures missed and their packets marked invalid (runs r11 and r12)
    * - R11
      - A register behind a clock gate saw no edge during a synchronous reset and kept its power-up value.
      - medium
      - The clock-gate wrapper enables its clock while the domain's synchronized reset is asserted.
      - four-state reset simulation; sign-off ``gatesim`` from random starts
      - met: the four-state reset check passes, and fails when a reset is taken out; sign-off ``gatesim`` 24 of 24
+       (run r11)
    * - R12
      - The throughput figure excluded an internal event and started after the APB acknowledge.
      - medium
      - The count starts at the first ``clk`` edge after the APB setup phase, and the excluded interval is seen at the
        ports.
      - bench run ``workload``, ``FIGURE coreset_cycles``
-     - met: ``FIGURE coreset_cycles 282`` (limit 650)
+     - met: ``FIGURE coreset_cycles 282`` (limit 650, runs r11 and r12)
    * - R13
      - Lanes, gather and accumulators all placed north of the bank block reached 66 to 76% density.
      - medium
      - The lanes spread over a band about 150 um wide, and the accumulators and candidate engine move east.
-     - placement density map of the first placed run
-     - partly met: r03 had no 10 um bin over 60%, r05 had 3 of 276 (densest 63.5%) and r08 has 1 (61.1%)
+     - placement density report of every placed layout (``make place-report``)
+     - met: the densest bin had come from the second FFT stage, which global placement left in channel B. Started at
+       the east edge, it leaves no bin over 60% (densest 59.3%, run r11; r08 had 61.1%)
    * - R14
      - The unit budget left out about 1,200 port buffers and 1,900 hold buffers.
      - medium
      - These cells are planned and reported apart from the synthesized count.
      - cell counts by kind from the first placed run
-     - measured: 51,244 logic cells at synthesis against 67,398 placed cells at sign-off (run full1), of which 1,236 port buffers were added in r06 and the rest are taps, clock and hold buffers
+     - measured: 51,244 logic cells at synthesis against 69,078 placed cells (run r11), of which 1,236 are port
+       buffers, 10,256 hold buffers, 1,053 clock buffers and 606 spare cells (runs/r11_paths_and_cells.rst)
    * - R15
      - At the first synthesis of the whole block, banks 1 and 5 only ever held DMRS subcarriers (offsets 1, 5 and 9
        of each RB, held in bank k mod 8). With the DMRS mask, these banks, lanes 1 and 5 and their read path never
@@ -129,14 +135,14 @@ The table below lists every finding.
        result. Window 0 uses all eight lanes and window 1 lanes 0 to 3, a CCE sums 72 RE-equivalents in 17 bits and
        the mean scale is 910.
      - synthesized netlist keeps eight ``fakeram_256x64``, and bench run ``workload`` is bit-exact against the model
-     - met: the netlist keeps eight ``fakeram_256x64`` (run r02 on)
+     - met: the netlist keeps eight ``fakeram_256x64`` (runs r02 to r12)
    * - V1
      - Capture A and evaluation E1 on snapshot 0, then capture B and evaluation E2 on snapshot 0 queued while E1
        runs: with a reservation held until every queued evaluation ended, B waited for E2 and E2 for B.
      - high
      - A capture waits only for the evaluations queued before it. Evaluations queued after it wait for it.
      - bench run ``snapshot_order``
-     - met: ``snapshot_order`` passes
+     - met: ``snapshot_order`` passes (runs r11 and r12)
    * - V2
      - A capture that skipped its occasion matched the same slot and symbol in the next frame, where no reference
        signal was sent, and its evaluation reported a false out-of-sync.
@@ -144,7 +150,7 @@ The table below lists every finding.
      - A capture that misses its occasion ends as missed and is never matched again. Its evaluations return packets
        marked invalid.
      - bench run ``backpressure``
-     - met: ``backpressure`` passes
+     - met: ``backpressure`` passes (runs r11 and r12)
    * - V3
      - A compute reset of one or two cycles during a pending APB write let the write take effect while the ``pclk``
        half answered PSLVERR, or was never seen by the ``pclk`` half.
@@ -152,7 +158,7 @@ The table below lists every finding.
      - The compute domain holds a reset flag until the ``pclk`` half acknowledges it, and executes nothing until the
        old request has been seen low.
      - bench run ``short_reset``
-     - met: ``short_reset`` passes
+     - met: ``short_reset`` passes (runs r11 and r12)
    * - V4
      - The flag rule was missing, and "per hypothesis" could mean two or six worst and mean pairs, so the block and
        the L1 controller could disagree on link failure.
@@ -160,4 +166,4 @@ The table below lists every finding.
      - Worst and mean are given per aggregation level and granularity. Register FLAGCFG names the level and
        granularity of each flag, which compares the worst BLER with Q_out or Q_in.
      - bench runs ``workload`` and ``coreset_configs`` (flags compared with the model)
-     - met: flags are compared bit-exactly in ``workload`` and ``coreset_configs``
+     - met: flags are compared bit-exactly in ``workload`` and ``coreset_configs`` (runs r11 and r12)

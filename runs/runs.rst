@@ -126,3 +126,14 @@ tree just before the commit named, which holds the same files.
      - 10,822
      - SIGNOFF PASS with the outline goal (die 32,805 um2); the layout equals r08. Drop by location and power
        by part (specification, section 8.3); the 862 undecided points of the rtl check by register
+   * - r11
+     - 21edf74
+     - GDS, full sign-off with ``--record`` (r11)
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 0)
+     - 10,817
+     - spare cells, FFT stages at their edges: SIGNOFF PASS, 29 checks; no bin over 60%; worst paths and cell
+       growth in r11_paths_and_cells.rst
