@@ -214,12 +214,13 @@ equiv-place: $(EQUIV_DIR)/place.pass
 # Each patch in tests/mutants/ plants one sign-off mutant in a copy of the RTL.
 # The copy is synthesized and its netlist proved against the RTL. A patch that
 # does not apply, a failed synthesis, a difference or an undecided proof fails.
+# The formal proofs below replace this route in mutant-proofs.
 MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
 MUTANT_DIR     := $(BUILD)/mutants
 
-.PHONY: mutant-proofs
-mutant-proofs: private SYNTH_RUN_DIR = ../synth
-mutant-proofs:
+.PHONY: mutant-proofs-equiv
+mutant-proofs-equiv: private SYNTH_RUN_DIR = ../synth
+mutant-proofs-equiv:
 	@[ -n "$(strip $(MUTANT_PATCHES))" ] || { echo "no mutant patches given"; exit 1; }
 	@root=$$(realpath -m $(MUTANT_DIR)); rm -rf $$root; mkdir -p $$root; \
 	$(call EQUIV_REF,$$root/reference.v,) > $$root/reference.log 2>&1 || { tail -n 20 $$root/reference.log; exit 1; }; \
@@ -247,6 +248,74 @@ mutant-proofs:
 	  fi; \
 	done; \
 	exit $$failed
+
+# =============================================================================
+# Mutant proofs
+# =============================================================================
+
+# Each proof compares a module of the RTL with the same module of a patched
+# copy, in a miter of tests/mutants/ run by SymbiYosys. Only a full proof
+# passes. A patch that does not apply, a missing tool, a counterexample, an
+# undecided result or a run over MUTANT_PROOF_SECONDS fails.
+MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot
+MUTANT_PROOF_SECONDS ?= 300
+MUTANT_FORMAL_DIR    := $(BUILD)/mutant_proofs
+
+# $(call mutant_proof,harness,patch,job folder) leaves the verdict, the exit
+# code of sby and the seconds taken in the job folder's status.txt
+define mutant_proof
+rm -rf $(3); mkdir -p $(3); \
+cp -r rtl $(3)/original; cp -r rtl $(3)/mutated; \
+if [ ! -f tests/mutants/$(1).sby ]; then \
+  echo "NO-HARNESS 1 0" > $(3)/status.txt; \
+elif ! patch -s -d $(3)/mutated -p2 < $(2) > $(3)/patch.log 2>&1; then \
+  echo "PATCH-FAILED 1 0" > $(3)/status.txt; \
+else \
+  cp tests/mutants/$(1).sby tests/mutants/$(1)*_miter.sv tests/mutants/read_pair.tcl tests/mutants/clock_gate_model.v $(3)/; \
+  start=$$(date +%s); status=0; \
+  ( cd $(3) && TMPDIR=/tmp timeout $(MUTANT_PROOF_SECONDS) sby -j 2 -f $(1).sby ) > $(3)/sby.log 2>&1 || status=$$?; \
+  result=$$(grep -o 'DONE ([A-Z]*' $(3)/sby.log | tail -n 1 | cut -c7- || true); \
+  [ $$status -ne 124 ] || result=TIMEOUT; \
+  echo "$${result:-ERROR} $$status $$(( $$(date +%s) - start ))" > $(3)/status.txt; \
+fi
+endef
+
+.PHONY: mutant-proofs mutant-proofs-formal mutant-proofs-bad tools-formal
+
+mutant-proofs: mutant-proofs-formal
+
+tools-formal:
+	@for command in sby yosys yosys-abc yosys-smtbmc yices-smt2 patch timeout; do \
+	  command -v $$command > /dev/null || { echo "FAIL  $$command is not installed"; exit 1; }; \
+	done
+
+mutant-proofs-formal: tools-formal
+	@failed=0; \
+	for name in $(MUTANT_PROOFS); do \
+	  job=$(MUTANT_FORMAL_DIR)/$$name; \
+	  $(call mutant_proof,$$name,tests/mutants/$$name.patch,$$job); \
+	  read result status seconds < $$job/status.txt; \
+	  if [ "$$result" = PASS ] && [ "$$status" -eq 0 ]; then \
+	    echo "pass  $$name (proved in $$seconds s)"; \
+	  else \
+	    echo "FAIL  $$name ($$result, exit $$status, $$job)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The lane miter must refuse a copy whose lane output really differs
+MUTANT_BAD_PATCH := tests/mutants/bad/lane_output_bit.patch
+
+mutant-proofs-bad: tools-formal
+	@job=$(MUTANT_FORMAL_DIR)/bad; \
+	$(call mutant_proof,lane_magnitude_bit11,$(MUTANT_BAD_PATCH),$$job); \
+	read result status seconds < $$job/status.txt; \
+	trace=$$(grep -o 'counterexample trace \[basecase\]: .*' $$job/sby.log | head -n 1 | sed 's/.*: //' || true); \
+	if [ "$$result" = FAIL ] && [ -n "$$trace" ] && [ -f $$job/$$trace ]; then \
+	  echo "refused as it must be: $$(grep -o 'failed assertion .* at [^ ]*.* step [0-9]*' $$job/sby.log | head -n 1 | sed 's/.* at //' || true)"; \
+	else \
+	  echo "FAIL  the lane proof did not refuse $(MUTANT_BAD_PATCH) ($$result, exit $$status)"; exit 1; \
+	fi
 
 # =============================================================================
 # Sign-off and own checks
