@@ -137,3 +137,13 @@ tree just before the commit named, which holds the same files.
      - 10,817
      - spare cells, FFT stages at their edges: SIGNOFF PASS, 29 checks; no bin over 60%; worst paths and cell
        growth in r11_paths_and_cells.rst
+   * - r12
+     - 573d435
+     - ``make signoff`` from a clean clone, then ``signoff run --release``
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 0)
+     - 10,817
+     - release 1.0: SIGNOFF PASS in both runs, 30 checks, nothing pending; see r12_release.rst
