@@ -81,7 +81,8 @@ period where such a path sets it.
 -----------------------
 
 The table below compares two output arcs of each model with ``report_checks`` on the routed block at the same
-corner, late and early, in ps. The model is read at a clock slew of 0 and at the SDC's load plus the pin's own
+corner, late and early, in ps, on the layout of run r10 (before the spare cells were added). It was not repeated on
+the release layout. The model is read at a clock slew of 0 and at the SDC's load plus the pin's own
 capacitance (4 + 1.39 fF on ``fft_out_data[0]``, 10 + 1.51 fF on ``apb_pready``). The model agrees within 0.4 ps
 with the report without derates.
 
@@ -94,8 +95,8 @@ Port                Corner Model           Report without derate Report as const
 ``apb_pready``      fast   195.2 / 128.9   195.1 / 128.9         204.9 / 122.5
 =================== ====== =============== ===================== ====================
 
-Three full layouts at four threads, in two build folders, gave byte-identical LEF, Liberty, netlist and SPEF
-files. Their GDS files hold the same geometry and differ only in time stamps. What was
+Three full layouts of run r10 at four threads, in two build folders, gave byte-identical LEF, Liberty, netlist and
+SPEF files, and the release runs of r12 rebuilt the committed LEF and Liberty models exactly. Their GDS files hold the same geometry and differ only in time stamps. What was
 and was not run on each view is listed below.
 
 .. list-table::
