@@ -256,9 +256,13 @@ mutant-proofs-equiv:
 # Each proof compares a module of the RTL with the same module of a patched
 # copy, in a miter of tests/mutants/ run by SymbiYosys. Only a full proof
 # passes. A patch that does not apply, a missing tool, a counterexample, an
-# undecided result or a run over MUTANT_PROOF_SECONDS fails.
+# undecided result or a run over its time limit fails.
 MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot
 MUTANT_PROOF_SECONDS ?= 300
+
+# Limits above the default, as harness=seconds. The grid snapshot sweep took
+# 272 s alone on the machine.
+MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=900
 MUTANT_FORMAL_DIR    := $(BUILD)/mutant_proofs
 
 # $(call mutant_proof,harness,patch,job folder) leaves the verdict, the exit
@@ -271,10 +275,13 @@ if [ ! -f tests/mutants/$(1).sby ]; then \
 elif ! patch -s -d $(3)/mutated -p2 < $(2) > $(3)/patch.log 2>&1; then \
   echo "PATCH-FAILED 1 0" > $(3)/status.txt; \
 else \
-  cp tests/mutants/$(1).sby tests/mutants/$(1)*_miter.sv tests/mutants/read_pair.tcl tests/mutants/clock_gate_model.v $(3)/; \
+  cp tests/mutants/$(1).sby tests/mutants/$(1)*.sv tests/mutants/read_pair.tcl tests/mutants/clock_gate_model.v tests/mutants/capture_unit.sv tests/mutants/capture_regs.sv $(3)/; \
   start=$$(date +%s); status=0; \
-  ( cd $(3) && TMPDIR=/tmp timeout $(MUTANT_PROOF_SECONDS) sby -j 2 -f $(1).sby ) > $(3)/sby.log 2>&1 || status=$$?; \
-  result=$$(grep -o 'DONE ([A-Z]*' $(3)/sby.log | tail -n 1 | cut -c7- || true); \
+  seconds=$(MUTANT_PROOF_SECONDS); \
+  for limit in $(MUTANT_PROOF_LIMITS); do [ "$${limit%%=*}" != "$(1)" ] || seconds=$${limit#*=}; done; \
+  ( cd $(3) && TMPDIR=/tmp timeout $$seconds sby -j 2 -f $(1).sby ) > $(3)/sby.log 2>&1 || status=$$?; \
+  result=$$(grep -o 'DONE ([A-Z]*' $(3)/sby.log | cut -c7- | sort -u | tr '\n' ' ' || true); \
+  case "$$result" in "PASS ") result=PASS ;; "") ;; *) result=$$(echo $$result | tr ' ' '\n' | grep -v -x PASS | head -n 1) ;; esac; \
   [ $$status -ne 124 ] || result=TIMEOUT; \
   echo "$${result:-ERROR} $$status $$(( $$(date +%s) - start ))" > $(3)/status.txt; \
 fi
@@ -303,19 +310,29 @@ mutant-proofs-formal: tools-formal
 	done; \
 	exit $$failed
 
-# The lane miter must refuse a copy whose lane output really differs
-MUTANT_BAD_PATCH := tests/mutants/bad/lane_output_bit.patch
+# Each harness must refuse a copy that really differs, with a trace. Each
+# case is the harness and a patch of tests/mutants/bad/.
+MUTANT_BAD_CASES := lane_magnitude_bit11:lane_output_bit \
+                    candidate_word_select:candidate_word_packet \
+                    candidate_word_select:result_buffer_idle_load \
+                    capture_queue_valid:capture_queue_single \
+                    capture_queue_valid:capture_queue_overfill \
+                    grid_write_snapshot:grid_snapshot_inverted
 
 mutant-proofs-bad: tools-formal
-	@job=$(MUTANT_FORMAL_DIR)/bad; \
-	$(call mutant_proof,lane_magnitude_bit11,$(MUTANT_BAD_PATCH),$$job); \
-	read result status seconds < $$job/status.txt; \
-	trace=$$(grep -o 'counterexample trace \[basecase\]: .*' $$job/sby.log | head -n 1 | sed 's/.*: //' || true); \
-	if [ "$$result" = FAIL ] && [ -n "$$trace" ] && [ -f $$job/$$trace ]; then \
-	  echo "refused as it must be: $$(grep -o 'failed assertion .* at [^ ]*.* step [0-9]*' $$job/sby.log | head -n 1 | sed 's/.* at //' || true)"; \
-	else \
-	  echo "FAIL  the lane proof did not refuse $(MUTANT_BAD_PATCH) ($$result, exit $$status)"; exit 1; \
-	fi
+	@failed=0; \
+	for case in $(MUTANT_BAD_CASES); do \
+	  name=$${case%%:*}; patch=$${case#*:}; job=$(MUTANT_FORMAL_DIR)/bad_$$patch; \
+	  $(call mutant_proof,$$name,tests/mutants/bad/$$patch.patch,$$job); \
+	  read result status seconds < $$job/status.txt; \
+	  trace=$$(grep -o 'counterexample trace[^:]*: .*' $$job/sby.log | head -n 1 | sed 's/.*: //' || true); \
+	  if [ "$$result" = FAIL ] && [ -n "$$trace" ] && [ -f $$job/$$trace ]; then \
+	    echo "refused as it must be: $$patch by $$name at $$(grep -o 'failed assertion .* at [^ ]*' $$job/sby.log | head -n 1 | sed 's/.* at //' || true)"; \
+	  else \
+	    echo "FAIL  $$name did not refuse $$patch ($$result, exit $$status, $$job)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # =============================================================================
 # Sign-off and own checks

@@ -5,11 +5,17 @@
 yosys -import
 
 # arguments: top module, then source files, -G NAME=VALUE parameters of the
-# mutated copy and -E NAME for each register that the miter compares
+# mutated copy, -E NAME for each register that the miter compares and
+# -W FILE for a wrapper of the job folder that both copies read. With -S the
+# copies are also joined in TOP_step, one clock cycle of both from a shared
+# present state, whose trigger output is high where an output or a next
+# state differs.
 set top     [lindex $argv 0]
 set options {}
 set exposed {}
 set sources {}
+set wrappers {}
+set step    0
 for {set index 1} {$index < [llength $argv]} {incr index} {
   set word [lindex $argv $index]
   if {$word eq "-G"} {
@@ -18,6 +24,11 @@ for {set index 1} {$index < [llength $argv]} {incr index} {
   } elseif {$word eq "-E"} {
     incr index
     lappend exposed [lindex $argv $index]
+  } elseif {$word eq "-S"} {
+    set step 1
+  } elseif {$word eq "-W"} {
+    incr index
+    lappend wrappers [lindex $argv $index]
   } else {
     lappend sources $word
   }
@@ -68,6 +79,7 @@ foreach copy {original mutated} {
   foreach source $sources {
     lappend files $copy/$source
   }
+  lappend files {*}$wrappers
   set extra [expr {$copy eq "mutated" ? $options : ""}]
   yosys read_verilog -lib clock_gate_model.v
   yosys read_slang --ignore-assertions --top $top {*}$extra {*}$files
@@ -99,3 +111,21 @@ foreach copy {original mutated} {
 
 yosys design -copy-from original -as ${top}_original ${top}_original
 yosys design -copy-from mutated -as ${top}_mutated ${top}_mutated
+
+# Duplicate registers are merged first, because a register left without a
+# public name is not turned into ports and would keep a state of its own.
+if {$step} {
+  set copies [list ${top}_original ${top}_mutated]
+  yosys dffunmap {*}$copies
+  yosys opt_merge {*}$copies
+  yosys opt_clean {*}$copies
+  yosys expose -evert-dff ${top}_original/t:\$dff ${top}_mutated/t:\$dff
+  yosys opt_clean {*}$copies
+  foreach copy $copies {
+    set left [selected $copy/t:\$*dff* $copy/t:\$*latch* %u]
+    if {[llength $left] != 0} {
+      error "$copy keeps the registers $left"
+    }
+  }
+  yosys miter -equiv -flatten -make_outputs {*}$copies ${top}_step
+}
