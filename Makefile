@@ -261,8 +261,9 @@ MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue
 MUTANT_PROOF_SECONDS ?= 300
 
 # Limits above the default, as harness=seconds. The grid snapshot sweep took
-# 272 s alone on the machine.
-MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=900
+# 272 s alone on the machine, and the search for its deliberate counterexample
+# varies from run to run (436 s alone, over 900 s under load).
+MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=1800
 MUTANT_FORMAL_DIR    := $(BUILD)/mutant_proofs
 
 # $(call mutant_proof,harness,patch,job folder) leaves the verdict, the exit

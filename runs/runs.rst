@@ -147,3 +147,14 @@ tree just before the commit named, which holds the same files.
      - 0 (sign-off DRC 0)
      - 10,817
      - release 1.0: SIGNOFF PASS in both runs, 30 checks, nothing pending; see r12_release.rst
+   * - r15
+     - 26288d6
+     - ``make signoff`` from a clean clone, then ``signoff run --release``
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 0)
+     - 10,817
+     - release 1.0 at the commit that mends CI: SIGNOFF PASS in both runs, nothing pending, CI 7 of 7; see
+       r15_release.rst
