@@ -38,6 +38,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
 
 include tools/tools.mk
+include tools/eco_trial.mk
 
 # =============================================================================
 # Content stamps
@@ -166,6 +167,7 @@ FLOW_SETTINGS  ?= $(wildcard flow/*.mk flow/*.tcl)
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/eco_trial.mk
 else
 .PHONY: floorplan place cts route finish eco views
 floorplan place cts route finish eco views:

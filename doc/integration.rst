@@ -370,16 +370,29 @@ Ties         every spare input tied low by a tie cell within 10 um, every gate o
 dont_touch   gates and tie cells dont_touch, flip-flops free                            576 and 30
 ============ ========================================================================== ====================
 
-A metal-only fix is made in the ECO stage on the routed database, with the edit in place of the timing repair. The
-spares nearest the fix are found in the group report. Their dont_touch and that of their tie nets are cleared
-first, because the database refuses to reconnect a dont_touch instance or net. Each spare's inputs are then taken
-off the tie net and joined to the nets of the fix, and its output to the loads. A spare flip-flop keeps its clock,
-SE and chain connections. Global routing is opened with ``global_route -start_incremental``, the wires of every net
-whose pins changed are destroyed (``odb::dbWire_destroy``), and ``global_route -end_incremental`` and
-``detailed_route`` route them again. No cell is added, moved or resized and the fill stays, so the base layers are
-unchanged. Note that detailed routing may also reroute neighbouring nets, which is still a metal-only change. The
-fixed netlist must pass the equivalence check against the resynthesized RTL, and the sign-off run with the base
-layers frozen.
+A metal-only fix is made on a copy of the routed database with the fill in place (``make eco-spare-trial``, with
+``ECO_TRIAL_NAME`` naming the fix's patch and edit), not in the ECO stage, whose timing repair removes the fill and
+legalizes. For each gate of the fix the nearest unused spare of its kind to the pins it joins is taken, a spare
+being unused while its output is open and its dont_touch set. Its dont_touch and that of its tie net are cleared first, because the database refuses to reconnect a
+dont_touch instance or net. Its inputs are then taken off the tie net and joined to the nets of the fix, and only
+those loads that read the changed signal are moved to its output. Registers are scan flip-flops with QN alone, so
+the fix must use the complement or an inverter that already reads the register, and the register's own hold loop
+and the SI pin of the next flip-flop stay on the QN net. A spare flip-flop keeps its clock, SE and chain
+connections. Global routing is opened with ``global_route -start_incremental``, the wires of every net whose pins
+changed, the tie net among them, are destroyed (``odb::dbWire_destroy``), and ``global_route -end_incremental`` and
+``detailed_route`` route them again. The tie net gets its dont_touch back after the route. No cell is added, moved
+or resized and the fill stays, so the base layers are unchanged. Note that detailed routing may also reroute
+neighbouring nets, which is still a metal-only change.
+
+The patched copy of the RTL is synthesized as the RTL is and proved against its own reference, and the fixed
+netlist is proved against that netlist register by register. The routed netlist without the fix must be found to
+differ. The sign-off configuration has no ``[frozen]`` entry, so the base layers are compared with the routed
+layout's DEF (same cells, masters, places and orientations, block pins and supply wiring) until one is added.
+
+The procedure was tried once on the routed layout of release 1.0, with the in-sync bit of the packet header held
+at 0 while ``flag_al_missing`` is set (run r13). That trial is not part of the release. One NOR2 spare, 11.9 um
+from its pins, carried the fix, only the four changed nets were rerouted, the router and the sign-off routing, LVS and
+DRC checks found nothing, and the slack at both corners was unchanged.
 
 Every spare flip-flop is in the ``clk`` domain, so a fix in the ``pclk`` half of the APB bridge finds spare gates
 but no spare register.

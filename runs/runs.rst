@@ -147,6 +147,17 @@ tree just before the commit named, which holds the same files.
      - 0 (sign-off DRC 0)
      - 10,817
      - release 1.0: SIGNOFF PASS in both runs, 30 checks, nothing pending; see r12_release.rst
+   * - r13
+     - 26288d6
+     - metal-only fix with one spare NOR2 on a copy of the routed layout
+     - +14.5
+     - 0
+     - +7.4
+     - not recorded
+     - 0 (sign-off DRC 0)
+     - 10,817
+     - trial only, not the release: four nets rerouted, no cell moved, fixed netlist proved equal to the patched
+       RTL; sign-off routing, LVS and DRC pass; see r13_eco_trial.rst
    * - r15
      - 26288d6
      - ``make signoff`` from a clean clone, then ``signoff run --release``
