@@ -396,6 +396,98 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 	@grep '^FAIL  spare_spread' $(BAD_SPARES_DEF).log | sed 's/^FAIL  /refused as it must be: /'
 
 # =============================================================================
+# Top trial
+# =============================================================================
+
+# The committed abstract and models in use at a small top: the block in R0
+# with registers on a sample of its ports, placed and routed by OpenROAD, then
+# timed at each corner with the models, whose arcs are compared with the
+# routed block. A pin without a wire, a router violation, a supply left open,
+# a missing input or an arc off by more than the limit fails. The block's own
+# models were within 6.3 ps of it, and a model of the other corner was off by
+# 26 ps or more on 16 of the 18 compared arcs.
+TOP_TRIAL_DIR       ?= $(BUILD)/top_trial
+TOP_TRIAL_LEF       ?= views/$(TOP).lef
+TOP_TRIAL_SLOW_LIB  ?= views/$(TOP)_slow.lib
+TOP_TRIAL_FAST_LIB  ?= views/$(TOP)_fast.lib
+TOP_TRIAL_ARC_LIMIT ?= 10
+STA                 ?= sta
+
+TOP_TRIAL_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TOP_OUT='$(TOP_TRIAL_DIR)' TOP_THREADS='$(TOOL_THREADS)' \
+  TOP_BLOCK_LEF='$(TOP_TRIAL_LEF)' TOP_NETLIST='$(TOP_TRIAL_DIR)/top.v' TOP_SDC=tests/top/top_trial.sdc
+
+# $(call top_trial_run,log name,command)
+top_trial_run = echo "top trial $(1)"; \
+  $(2) > $(TOP_TRIAL_DIR)/$(1).log 2>&1 || { tail -n 20 $(TOP_TRIAL_DIR)/$(1).log; \
+  echo "FAIL  top_trial: $(1) stopped$$(grep -m1 -o '^\[ERROR .*' $(TOP_TRIAL_DIR)/$(1).log | sed 's/^/ at /')"; exit 1; }
+
+# $(call top_trial_need,files)
+top_trial_need = for file in $(1); do [ -f $$file ] || { echo "FAIL  top_trial: $$file is missing"; exit 1; }; done
+
+.PHONY: top-trial top-trial-layout top-trial-arcs top-trial-bad
+
+top-trial: top-trial-layout top-trial-arcs
+
+top-trial-layout:
+	@$(call top_trial_need,$(TOP_TRIAL_LEF) $(TOP_TRIAL_SLOW_LIB) $(TOP_TRIAL_FAST_LIB))
+	@mkdir -p $(TOP_TRIAL_DIR)
+	@find $(TOP_TRIAL_DIR) -mindepth 1 -maxdepth 1 ! -name 'arcs*' -exec rm -rf {} +
+	@$(PYTHON) tests/top/top_netlist.py --lef $(TOP_TRIAL_LEF) --top $(TOP_TRIAL_DIR)/top.v --wrapper $(TOP_TRIAL_DIR)/wrapper.v
+	@$(call top_trial_run,layout,$(TOP_TRIAL_ENV) TOP_BLOCK_LIB='$(TOP_TRIAL_SLOW_LIB)' $(OPENROAD) -no_init -exit tests/top/top_trial.tcl)
+	@$(call top_trial_run,checks,$(TOP_TRIAL_ENV) $(OPENROAD) -no_init -exit tests/top/top_checks.tcl)
+	@summary=$(TOP_TRIAL_DIR)/summary.rpt; cat $$summary; \
+	if grep -q '^\[\(WARNING\|ERROR\) DRT' $(TOP_TRIAL_DIR)/layout.log; then \
+	  echo "FAIL  top_trial: the router warned on the block's pins ($(TOP_TRIAL_DIR)/layout.log)"; exit 1; fi; \
+	grep -qE '^sampled_pins +[1-9]' $$summary && grep -qE '^unreached_pins +0$$' $$summary \
+	  || { echo "FAIL  top_trial: a sampled pin of the block has no wire"; exit 1; }; \
+	grep -qE '^drc_violations +0$$' $$summary || { echo "FAIL  top_trial: router violations at the top"; exit 1; }; \
+	grep -qE '^supply +VDD joined, VSS joined$$' $$summary || { echo "FAIL  top_trial: a supply of the block is open"; exit 1; }
+	@for corner in slow fast; do \
+	  model=$$(if [ $$corner = slow ]; then echo '$(TOP_TRIAL_SLOW_LIB)'; else echo '$(TOP_TRIAL_FAST_LIB)'; fi); \
+	  $(call top_trial_run,timing_$$corner,$(TOP_TRIAL_ENV) TOP_CORNER=$$corner TOP_BLOCK_LIB=$$model $(OPENROAD) -no_init -exit tests/top/top_timing.tcl); \
+	  echo "top $$corner, slack in ps"; cat $(TOP_TRIAL_DIR)/timing_$$corner.rpt; \
+	done
+	@echo "pass  top_trial: layout, pins, router and supply"
+
+top-trial-arcs:
+	@$(call top_trial_need,$(TOP_TRIAL_LEF) $(TOP_TRIAL_SLOW_LIB) $(TOP_TRIAL_FAST_LIB) $(VIEW_DIR)/$(TOP).v $(FLOW_DIR)/6_final.spef)
+	@rm -rf $(TOP_TRIAL_DIR)/arcs*
+	@mkdir -p $(TOP_TRIAL_DIR)/arcs
+	@$(PYTHON) tests/top/top_netlist.py --lef $(TOP_TRIAL_LEF) --top $(TOP_TRIAL_DIR)/arcs/top.v --wrapper $(TOP_TRIAL_DIR)/arcs/wrapper.v
+	@failed=0; for corner in slow fast; do \
+	  model=$$(if [ $$corner = slow ]; then echo '$(TOP_TRIAL_SLOW_LIB)'; else echo '$(TOP_TRIAL_FAST_LIB)'; fi); \
+	  arcs="PLATFORM_DIR=$(PLATFORM_DIR) ARC_CORNER=$$corner ARC_OUT=$(TOP_TRIAL_DIR)/arcs"; \
+	  $(call top_trial_run,arcs_model_$$corner,env $$arcs ARC_DESIGN=model ARC_MODEL=$$model ARC_NETLIST='$(TOP_TRIAL_DIR)/arcs/wrapper.v' $(STA) -no_init -exit tests/top/arc_compare.tcl); \
+	  $(call top_trial_run,arcs_block_$$corner,env $$arcs ARC_DESIGN=block ARC_NETLIST='$(VIEW_DIR)/$(TOP).v' ARC_SPEF='$(FLOW_DIR)/6_final.spef' $(STA) -no_init -exit tests/top/arc_compare.tcl); \
+	  $(PYTHON) tests/top/compare_arcs.py --corner $$corner --limit $(TOP_TRIAL_ARC_LIMIT) \
+	    --model $(TOP_TRIAL_DIR)/arcs/model_$$corner.txt --block $(TOP_TRIAL_DIR)/arcs/block_$$corner.txt \
+	    --derated $(TOP_TRIAL_DIR)/arcs/derated_$$corner.txt || failed=1; \
+	done; exit $$failed
+
+# The trial must refuse an abstract with one pin moved 5 um inside the block,
+# off its edge, and a fast model that holds the slow corner's figures.
+TOP_TRIAL_BAD_DIR := $(BUILD)/top_trial_bad
+TOP_TRIAL_BAD_PIN := fft_in_data[0]
+
+top-trial-bad:
+	@mkdir -p $(TOP_TRIAL_BAD_DIR)
+	awk '$$1 == "PIN" && $$2 == "$(TOP_TRIAL_BAD_PIN)" {pin = 1} pin && $$1 == "RECT" {$$2 += 5; $$4 += 5} \
+	  $$1 == "END" && $$2 == "$(TOP_TRIAL_BAD_PIN)" {pin = 0} {print}' views/$(TOP).lef > $(TOP_TRIAL_BAD_DIR)/pin_inside.lef
+	@if cmp -s views/$(TOP).lef $(TOP_TRIAL_BAD_DIR)/pin_inside.lef; then echo "pin $(TOP_TRIAL_BAD_PIN) was not found in views/$(TOP).lef"; exit 1; fi
+	@if $(MAKE) --no-print-directory top-trial-layout TOP_TRIAL_LEF=$(TOP_TRIAL_BAD_DIR)/pin_inside.lef \
+	    TOP_TRIAL_DIR=$(TOP_TRIAL_BAD_DIR)/pin_inside > $(TOP_TRIAL_BAD_DIR)/pin_inside.log 2>&1; then \
+	  echo "the top trial passed a bad abstract"; exit 1; \
+	fi
+	@grep -m1 '^FAIL  top_trial' $(TOP_TRIAL_BAD_DIR)/pin_inside.log | sed 's/^FAIL  /refused as it must be: pin_inside, /'
+	cp views/$(TOP)_slow.lib $(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib
+	@if cmp -s views/$(TOP)_fast.lib $(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib; then echo "the two committed models are equal"; exit 1; fi
+	@if $(MAKE) --no-print-directory top-trial-arcs TOP_TRIAL_FAST_LIB=$(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib \
+	    TOP_TRIAL_DIR=$(TOP_TRIAL_BAD_DIR)/fast_from_slow > $(TOP_TRIAL_BAD_DIR)/fast_from_slow.log 2>&1; then \
+	  echo "the top trial passed a bad model"; exit 1; \
+	fi
+	@grep -m1 '^FAIL  arcs' $(TOP_TRIAL_BAD_DIR)/fast_from_slow.log | sed 's/^FAIL  /refused as it must be: fast_from_slow, /'
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 

@@ -72,10 +72,12 @@ mode holds it at 0, and neither have ``apb_paddr[1:0]``, which the block does no
 their insertion delay, minimum pulse width and minimum period. Scan shift is not modelled, so the top times it
 from the netlist, the SPEF and ``shift.sdc``.
 
-The arcs carry no on-chip-variation derate, so the top's own derates apply to them. No port path reaches or
-leaves an SRAM, so no arc passes through one. The SRAMs have a typical view only, read at both corners with a 10%
-derate, so every figure of a path through an SRAM inside the block is an estimate, and so is a model's minimum
-period where such a path sets it.
+The setup and hold arcs include the block's own derates of the functional constraints (5% on cells and nets, 10%
+on the SRAMs), and the clock-to-output arcs carry none. The top's derates therefore apply to the output arcs,
+which are delays, and leave the setup and hold arcs alone, so each path takes the block's variation once (run
+r14). No port path reaches or leaves an SRAM, so no arc passes through one. The SRAMs have a typical view only,
+read at both corners with a 10% derate, so every figure of a path through an SRAM inside the block is an
+estimate, and so is a model's minimum period where such a path sets it.
 
 1.3 Checks on the views
 -----------------------
@@ -110,12 +112,18 @@ and was not run on each view is listed below.
      - sign-off DRC and LVS, on the file it copies
      -
    * - LEF
-     - the rebuilt check, and a read into OpenROAD (202.5 x 162.0 um, 1,243 pins)
-     - use at a top, and a comparison with the GDS. The obstructions on M8 and M9 overlap the supply pins, which a
-       top's router may refuse.
+     - the rebuilt check, a read into OpenROAD (202.5 x 162.0 um, 1,243 pins), and use at a test top in OpenROAD
+       (run r14). Every one of the 189 sampled signal pins, on M4 to M7, was routed with no router violation.
+       VDD and VSS were joined only by top straps carried across the block's edge by hand (section 2).
+     - a comparison with the GDS, pins other than the sample, and DRC and LVS of a top's merged GDS
    * - Liberty
-     - the rebuilt check, a read into OpenSTA, the arc counts and the comparison above
-     - a comparison of the setup and hold arcs with ``report_checks``, and use at a top
+     - the rebuilt check, a read into OpenSTA, the arc counts, the comparison above, and timing of the test top at
+       SS and FF (run r14). The setup and hold arcs of five inputs and the output arcs of four outputs were
+       compared with ``report_checks`` on the routed release layout at both corners. Setup and hold arcs carry
+       the block's own derates of the functional constraints and agree with the report within 0.6 ps, but
+       ``res_ready`` is 6.3 ps (setup) and 5.3 ps (hold) more pessimistic at SS. Output arcs carry no derate and
+       agree within 0.4 ps.
+     - the other ports' arcs, and a top whose clock tree is balanced to the block's insertion delay
    * - Netlist
      - none beyond the rebuild
      - an equivalence proof of the routed netlist (the placed one was proved), and simulation
@@ -149,8 +157,31 @@ The FFT abuts the west edge and the PDSCH demodulator the east edge. Each ``fft_
 the same name at the same height and layer, and each ``fft_out_*`` pin the demodulator input, so the top routes no
 FFT wire of its own and needs no channel on these two edges. The north and south edges need a routing channel for
 the APB, result, clock, reset and scan wires. The abstract blocks M1 to M9 over the whole block, so the top routes
-no signal over it and places no cell inside it. M8 and M9 over the block carry the block's own mesh, which the top
-joins at the supply pins.
+no signal over it and places no cell inside it. The obstruction also covers the pins, which are reached from
+outside the edge. The pins lie on the kit's M4 to M7 tracks when the block's lower-left corner is placed on a
+multiple of 0.192 um in both directions.
+
+M8 and M9 over the block carry the block's own mesh, which the top joins at the supply pins. The straps are
+listed below, with positions measured from the block's lower-left corner. Each pitch is 10.8 um and each strap is
+1.6 um wide.
+
+====== ===== ================================= ========================================
+Layer  Net   First strap                       Extent
+====== ===== ================================= ========================================
+M9     VSS   x 3.36 to 4.96 um                 y 2.151 to 159.849 um
+M9     VDD   x 5.96 to 7.56 um                 y 2.151 to 159.849 um
+M8     VSS   y 3.373 to 4.973 um               x 2.16 to 200.34 um
+M8     VDD   y 8.773 to 10.373 um              x 2.16 to 200.34 um
+====== ===== ================================= ========================================
+
+The straps stop about 2.15 um inside the block's edge. OpenROAD's grid generator cuts every top strap about 1 um
+outside a block that has supply pins on the strap's layer, and lays no macro grid on M8 or M9, so the straps of a
+top grid at the same pitch and positions end about 3.2 um short of the pins. Each top strap must be carried on
+across the edge until it overlaps the block's strap of its net, as run r14 did with 132 pieces. These pieces lie
+over the abstract's M8 and M9 obstruction, where the block has no shape, and the router reported no violation for
+them. The block's only shapes on M8 and M9 are its straps, because its signals end on M7, so a top whose checks
+refuse a shape over an obstruction can take the M8 and M9 obstruction out of its copy of the abstract. The inset
+of the straps keeps them clear of the M8 shapes of the FFT neighbours that abut the west and east edges.
 
 3. Clocks and resets
 ====================

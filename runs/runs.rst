@@ -158,6 +158,17 @@ tree just before the commit named, which holds the same files.
      - 10,817
      - trial only, not the release: four nets rerouted, no cell moved, fixed netlist proved equal to the patched
        RTL; sign-off routing, LVS and DRC pass; see r13_eco_trial.rst
+   * - r14
+     - 26288d6
+     - the views at a test top in OpenROAD
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0 (top)
+     - none added
+     - 189 sampled pins routed, supplies joined only by strap pieces across the block's edge; model arcs within
+       0.6 ps of the block but ``res_ready`` (6.3 ps); see r14_top_trial.rst
    * - r15
      - 26288d6
      - ``make signoff`` from a clean clone, then ``signoff run --release``
