@@ -1,9 +1,10 @@
-=====================================
-Run r12: release 1.0 sign-off
-=====================================
+=======================================
+Run r12: release candidate sign-off
+=======================================
 
-Release 1.0 is commit 573d435. Two runs were made from a clean clone of that commit, with ``build/`` linked to an
-empty folder and four threads. ``make signoff`` synthesized the RTL, built the layout and the views, ran the full
+These runs were made for release 1.0 at commit 573d435. CI at that commit later failed in the CI environment, so
+release 1.0 was made at commit 26288d6, which mends only the CI script (run r15). Two runs were made from a clean
+clone of 573d435, with ``build/`` linked to an empty folder and four threads. ``make signoff`` synthesized the RTL, built the layout and the views, ran the full
 sign-off (out folder ``redhead_rlm``) and the project's own checks with their bad inputs. ``signoff run --release``
 then judged the same layout and views with the release bars (out folder ``release``). Both gave SIGNOFF PASS with
 nothing pending.

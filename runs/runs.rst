@@ -146,7 +146,8 @@ tree just before the commit named, which holds the same files.
      - not recorded
      - 0 (sign-off DRC 0)
      - 10,817
-     - release 1.0: SIGNOFF PASS in both runs, 30 checks, nothing pending; see r12_release.rst
+     - release candidate at 573d435: SIGNOFF PASS in both runs, 30 checks, nothing pending; CI failed there,
+       so release 1.0 moved to r15; see r12_release.rst
    * - r13
      - 26288d6
      - metal-only fix with one spare NOR2 on a copy of the routed layout
