@@ -168,6 +168,7 @@ FLOW_SETTINGS  ?= $(wildcard flow/*.mk flow/*.tcl)
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 include flow/eco_trial.mk
+include flow/eco1.mk
 else
 .PHONY: floorplan place cts route finish eco views
 floorplan place cts route finish eco views:
