@@ -37,8 +37,12 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
 
+# Release 1.1, the metal-only ECO of release 1.0
+SIGNOFF_ECO1_CONFIG := signoff/$(TOP)_eco1.toml
+SIGNOFF_ECO1        := signoff run $(SIGNOFF_ECO1_CONFIG) -j 4 -D build=$(BUILD)
+
 include tools/tools.mk
-include tools/eco_trial.mk
+include tools/eco.mk
 
 # =============================================================================
 # Content stamps
@@ -167,7 +171,6 @@ FLOW_SETTINGS  ?= $(wildcard flow/*.mk flow/*.tcl)
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
-include flow/eco_trial.mk
 include flow/eco1.mk
 else
 .PHONY: floorplan place cts route finish eco views
@@ -349,14 +352,20 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR
 
 .PHONY: signoff signoff-quick early check-floorplan check-floorplan-bad
 
-# whole run on the finished layout and its views, then the checks that
-# sign-off does not make
-signoff: finish views
+# Whole runs of both releases side by side on their finished layouts and
+# views, then the checks that sign-off does not make. Each run's log is kept
+# beside its folder and its verdict printed.
+signoff: finish views eco1-layout eco1-synth
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/failed
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP) || touch $(SIGNOFF_DIR)/failed
+	@echo "signoff   $(SIGNOFF_CONFIG) and $(SIGNOFF_ECO1_CONFIG)"
+	@$(SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP) > $(SIGNOFF_DIR)/$(TOP).log 2>&1 & first=$$!; \
+	$(SIGNOFF_ECO1) --out $(SIGNOFF_DIR)/$(TOP)_eco1 > $(SIGNOFF_DIR)/$(TOP)_eco1.log 2>&1 & second=$$!; \
+	wait $$first || touch $(SIGNOFF_DIR)/failed; wait $$second || touch $(SIGNOFF_DIR)/failed; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$(TOP).log $(SIGNOFF_DIR)/$(TOP)_eco1.log || true
 	$(FLOORPLAN_CHECK) $(PLACED_DEF) || touch $(SIGNOFF_DIR)/failed
 	$(MAKE) --no-print-directory checks checks-bad || touch $(SIGNOFF_DIR)/failed
+	$(MAKE) --no-print-directory eco1-checks eco1-checks-bad eco1-equiv || touch $(SIGNOFF_DIR)/failed
 	@[ ! -e $(SIGNOFF_DIR)/failed ]
 
 # the checks that need only the sources; coverage joins at RTL freeze

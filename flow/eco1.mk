@@ -142,3 +142,25 @@ $(ECO1_EQUIV)/pass: $(ECO1_SYNTH)/$(TOP).v $(ECO1_FLOW)/6_final.v $(FLOW_DIR)/6_
 
 .PHONY: eco1-equiv
 eco1-equiv: $(ECO1_EQUIV)/pass
+
+# =============================================================================
+# Own checks on the ECO layout
+# =============================================================================
+# The floorplan rules of release 1.0 hold on the ECO layout too, with the
+# spares that the change wired exempt from the tie rule and every other
+# spare still tied. The check must refuse the layout when the record of the
+# change leaves out one of the spares that it wired. The scan chains shift
+# through the ECO netlist as they do through 1.0's.
+ECO1_CHECKS    := $(ECO1_DIR)/checks
+ECO1_FLOORPLAN  = $(FLOORPLAN_CHECK) --spares $(FLOW_DIR)/4_place.spares.txt
+
+.PHONY: eco1-checks eco1-checks-bad
+eco1-checks: $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v
+	$(ECO1_FLOORPLAN) --used $(ECO1_FLOW)/spares_used.txt $(ECO1_FLOW)/6_final.def
+	@$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO1_FLOW)/6_final.v CHECKS_DIR=$(ECO1_CHECKS)
+
+eco1-checks-bad: $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v
+	@mkdir -p $(ECO1_CHECKS)
+	@grep -v '^#' $(ECO1_FLOW)/spares_used.txt | tail -n +2 > $(ECO1_CHECKS)/spares_used_short.txt
+	@$(call expect_failure,$(ECO1_FLOORPLAN) --used $(ECO1_CHECKS)/spares_used_short.txt $(ECO1_FLOW)/6_final.def,$(ECO1_CHECKS)/floorplan_bad.log,^FAIL  spare_ties .* not tied)
+	@$(MAKE) --no-print-directory check-scan-bad SCAN_NETLIST=$(ECO1_FLOW)/6_final.v CHECKS_DIR=$(ECO1_CHECKS)

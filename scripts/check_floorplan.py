@@ -621,7 +621,20 @@ def read_spare_list(path):
     return listed
 
 
-def check_spares(design, masters, synthesized, core, list_path, verdicts):
+def read_used_spares(path):
+    """Spares that a metal-only change wired, from its record (first word a line)."""
+    used = set()
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                used.add(words[0])
+    if not used:
+        raise ValueError(f"{path} names no spare")
+    return used
+
+
+def check_spares(design, masters, synthesized, core, list_path, verdicts, used=frozenset()):
     components = design["components"]
     spares = {name: component for name, component in components.items() if name.startswith(SPARE_PREFIX)}
     kinds = {name: spare_kind(component["master"]) for name, component in spares.items()}
@@ -689,8 +702,10 @@ def check_spares(design, masters, synthesized, core, list_path, verdicts):
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             net_of[(instance, pin)] = net
-    faults = []
+    faults = [f"{name} is not a spare of this DEF" for name in sorted(used - set(gates))]
     for name, component in sorted(gates.items()):
+        if name in used:
+            continue
         pins = masters.get(component["master"], {}).get("pins", {})
         if kinds[name] == "flop":
             inputs, outputs = ["D"], []
@@ -715,8 +730,10 @@ def check_spares(design, masters, synthesized, core, list_path, verdicts):
             loads = [connection for connection in design["nets"].get(net_of.get((name, pin)), []) if connection != (name, pin)]
             if loads:
                 faults.append(f"{name}/{pin} drives {len(loads)} pins")
+    wired = f", {len(used)} wired by the change" if used else ""
     verdicts.judge("spare_ties", bool(gates) and not faults,
-                   f"every input of the {len(gates)} spares tied low within {TIE_REACH:.0f} um, every gate output free"
+                   f"every input of the {len(gates) - len(used)} unused spares tied low within {TIE_REACH:.0f} um, "
+                   f"every gate output free{wired}"
                    if gates and not faults else f"{len(faults)} faults: {'; '.join(faults[:6])}" if faults else "no spares")
 
     if not os.path.exists(list_path):
@@ -749,7 +766,16 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--settings", action="append", default=[], help="a settings file of the flow")
+    parser.add_argument("--spares", help="the spare list, if not the one beside the DEF")
+    parser.add_argument("--used", help="the spares that a metal-only change wired")
     arguments = parser.parse_args()
+    used = frozenset()
+    if arguments.used:
+        try:
+            used = frozenset(read_used_spares(arguments.used))
+        except (OSError, ValueError) as error:
+            print(f"FAIL  spare_ties              {error}")
+            sys.exit(1)
 
     lef_files = [os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef")]
     lef_files += sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -769,7 +795,7 @@ def main():
             halo = tuple(max(0.0, float(settings.get(name, 0.0)) - 0.01) for name in ("halo_x", "halo_y"))
             check_macros(design, masters, core, halo, verdicts)
             check_spares(design, masters, synthesized, core,
-                         os.path.splitext(arguments.def_file)[0] + ".spares.txt", verdicts)
+                         arguments.spares or os.path.splitext(arguments.def_file)[0] + ".spares.txt", verdicts, used)
         check_pins(design, verdicts)
         check_layers(design, settings, text, verdicts)
         check_settings(settings, verdicts)
