@@ -365,7 +365,8 @@ signoff: finish views eco1-layout eco1-synth
 	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$(TOP).log $(SIGNOFF_DIR)/$(TOP)_eco1.log || true
 	$(FLOORPLAN_CHECK) $(PLACED_DEF) || touch $(SIGNOFF_DIR)/failed
 	$(MAKE) --no-print-directory checks checks-bad || touch $(SIGNOFF_DIR)/failed
-	$(MAKE) --no-print-directory eco1-checks eco1-checks-bad eco1-equiv || touch $(SIGNOFF_DIR)/failed
+	$(MAKE) --no-print-directory views-sdc-bad eco1-checks eco1-checks-bad eco1-equiv eco1-wiring eco1-wiring-bad \
+	  eco1-picture-bad || touch $(SIGNOFF_DIR)/failed
 	@[ ! -e $(SIGNOFF_DIR)/failed ]
 
 # the checks that need only the sources; coverage joins at RTL freeze
@@ -376,6 +377,11 @@ model-test:
 
 signoff-quick:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/quick
+
+# the lock of release 1.1 and its patched bench
+.PHONY: signoff-quick-eco1
+signoff-quick-eco1: $(ECO1_DESIGN)
+	$(SIGNOFF_ECO1) --only lock,design,bench --out $(SIGNOFF_DIR)/quick_eco1
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
@@ -503,7 +509,7 @@ top-trial-bad:
 
 # Each step runs on its own; a step whose prerequisite failed is counted as
 # failed without running.
-CI_STEPS := model-test signoff-quick place equiv-place early check-floorplan check-floorplan-bad
+CI_STEPS := model-test signoff-quick signoff-quick-eco1 place equiv-place early check-floorplan check-floorplan-bad
 CI_NEEDS := equiv-place:place early:place check-floorplan:place check-floorplan-bad:place
 
 .PHONY: ci test

@@ -5,10 +5,12 @@ Redhead-RLM integration notes
 1. Hand-off views
 =================
 
-The block is delivered as one hard macro. ``make views`` builds every view from the routed layout into
-build/flow/views, and ``make signoff`` builds them before its run. The abstract and both timing models are also
-committed in views/, and the sign-off run checks that a rebuild gives the same files (Liberty figures within 1% or
-0.5 ps). After a change of the layout, ``make views-update`` copies the new ones there.
+The block is delivered as one hard macro. ``make views`` builds every view of both releases from their routed
+layouts, those of release 1.0 into build/flow/views and those of release 1.1, the metal-only ECO, into
+build/eco1/flow/views. ``make signoff`` builds the views of release 1.0 before its run. The abstract and both
+timing models are also committed, in views/ for release 1.0 and in views/1.1/ for release 1.1, and the sign-off run
+checks that a rebuild gives the same files (Liberty figures within 1% or 0.5 ps). After a change of a layout,
+``make views-update`` copies the new ones there.
 
 1.1 Views
 ---------
@@ -53,9 +55,9 @@ The views are listed below.
        files give each net the same capacitance.
      - slow, fast
    * - SDC
-     - ``func.sdc``, ``shift.sdc``, ``common.sdc``
-     - the constraints of constraints/, unchanged. Each mode file sources ``common.sdc`` from its own folder, which
-       sources the sign-off command's ``/opt/signoff/sdc.tcl`` for the port budgets.
+     - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode in one file that sources nothing, with the clock arrivals of the layout
+       resolved (section 1.3)
      - func, shift
 
 1.2 Timing models
@@ -79,7 +81,59 @@ r14). No port path reaches or leaves an SRAM, so no arc passes through one. The 
 read at both corners with a 10% derate, so every figure of a path through an SRAM inside the block is an
 estimate, and so is a model's minimum period where such a path sets it.
 
-1.3 Checks on the views
+1.3 Stand-alone SDC
+-------------------
+
+The project's constraints in constraints/ source ``common.sdc`` and the sign-off command's helper, whose
+``at_mean_arrival`` ties every port budget to the mean clock arrival at the registers of the routed layout. The
+delivered ``func.sdc`` and ``shift.sdc`` hold the same clocks, case analysis, derates, drivers, loads, budgets and
+exceptions as plain SDC commands, written by flow/view_sdc.tcl from the layout that the views are made from. Each
+budget is given with ``-reference_pin`` at the clock pin of one register, the one whose arrival is nearest the mean
+at SS and FF at once, so that one file serves both corners. The mean is the midpoint of the early and late arrival,
+averaged over every flip-flop that the rising clock edge reaches, SRAMs and clock gates left out. The helper gives
+the same two registers when it is read in a session that holds both corners on the delivered SPEF. Sign-off reads
+each corner in a session of its own and there takes the register nearest that corner's mean. A single number in
+place of the register would be right at one corner only, since the mean arrival of ``clk`` is 157 ps earlier at FF
+than at SS.
+
+The means on the release 1.0 layout are listed below, in ps, from the delivered SPEF. The offset is the largest
+distance of the reference register's arrival from the mean at either corner.
+
+====== ========== ========== =========================================== =======
+Clock  Mean (SS)  Mean (FF)  Reference register                          Offset
+====== ========== ========== =========================================== =======
+clk    371.0      213.8      ``g_lane[6].u_lane.square_q[45]$_DFF_P_``   0.02
+pclk   124.3      65.2       ``u_apb.prdata_p[26]$_DFFE_PP_``            0.01
+====== ========== ========== =========================================== =======
+
+Sign-off's own extraction gives means of 371.4 and 214.6 ps for ``clk`` and 125.4 and 65.7 ps for ``pclk`` (run
+r11).
+
+``make views`` reads every delivered SDC in OpenSTA alone, at each corner, with the view netlist, the view SPEF of
+that corner and the kit's cell and SRAM Liberty. The read fails if the file sources anything, if a command or object
+is unknown or draws a warning, if a port or register is left unconstrained, or if a slack differs by more than 5 ps
+from the project's own timing of the same layout (the flow's report after routing). ``check_setup`` lists only
+``rst_n``, ``presetn`` and the first stages of their synchronizers, which ``set_max_delay`` bounds. The figures of
+the read on the release 1.0 layout (commit 26288d6, the layout of run r11) are given below against the project's
+own, as setup WNS, TNS and hold WNS in ps.
+
+====== ====== ============================= =============================
+Mode   Corner Stand-alone read              Project's own timing
+====== ====== ============================= =============================
+func   SS     +14.57, 0, +24.22             +14.5, 0, +24.2
+func   FF     +257.22, 0, +7.44             +255.2, 0, +7.4
+shift  SS     +722.93, 0, +24.22            +722.6, 0, +24.2
+shift  FF     +833.18, 0, +7.44             +833.1, 0, +7.4
+====== ====== ============================= =============================
+
+The largest difference, 2.0 ps in the FF setup slack of the functional mode, is on the path from ``res_ready``.
+The project's own timing takes its reference registers before the parasitics are read, and its ``clk`` register
+arrives 0.9 ps earlier at FF than the one of the delivered file. OpenSTA also gives the RVT cell
+``OA331x1_ASAP7_75t_R`` on that path 49.9 ps, where the project's timer gives 52.7 ps. ``make views-sdc-bad`` sees
+the read refuse a copy that sources ``/opt/signoff/sdc.tcl``, a copy that leaves the ``clk`` arrival as a call of
+``at_mean_arrival``, and a copy without budgets on the result outputs.
+
+1.4 Checks on the views
 -----------------------
 
 The table below compares two output arcs of each model with ``report_checks`` on the routed block at the same
@@ -131,8 +185,9 @@ and was not run on each view is listed below.
      - none beyond the rebuild
      - a comparison with the parasitics that sign-off extracts for itself
    * - SDC
-     - sign-off timing of both modes, on the files they copy
-     -
+     - the stand-alone read of section 1.3 in OpenSTA, at both corners. Sign-off times the constraints of
+       constraints/, from which the files are made.
+     - a read in another timer than OpenSTA
 
 2. Placement at the top
 =======================
@@ -401,29 +456,86 @@ Ties         every spare input tied low by a tie cell within 10 um, every gate o
 dont_touch   gates and tie cells dont_touch, flip-flops free                            576 and 30
 ============ ========================================================================== ====================
 
-A metal-only fix is made on a copy of the routed database with the fill in place (``make eco-spare-trial``, with
-``ECO_TRIAL_NAME`` naming the fix's patch and edit), not in the ECO stage, whose timing repair removes the fill and
-legalizes. For each gate of the fix the nearest unused spare of its kind to the pins it joins is taken, a spare
-being unused while its output is open and its dont_touch set. Its dont_touch and that of its tie net are cleared first, because the database refuses to reconnect a
-dont_touch instance or net. Its inputs are then taken off the tie net and joined to the nets of the fix, and only
-those loads that read the changed signal are moved to its output. Registers are scan flip-flops with QN alone, so
-the fix must use the complement or an inverter that already reads the register, and the register's own hold loop
-and the SI pin of the next flip-flop stay on the QN net. A spare flip-flop keeps its clock, SE and chain
-connections. Global routing is opened with ``global_route -start_incremental``, the wires of every net whose pins
-changed, the tie net among them, are destroyed (``odb::dbWire_destroy``), and ``global_route -end_incremental`` and
-``detailed_route`` route them again. The tie net gets its dont_touch back after the route. No cell is added, moved
-or resized and the fill stays, so the base layers are unchanged. Note that detailed routing may also reroute
-neighbouring nets, which is still a metal-only change.
+A metal-only change is a script on the routed database of the release it changes, with the fill in place, and not
+the ECO stage, whose timing repair removes the fill and legalizes. Release 1.1 is made so (section 8,
+``make eco1-layout``): flow/eco_edit.tcl loads the routed database and sources the change, which for 1.1 is
+eco/flag_missing/change.tcl. The change finds every net from register names and the structure around them, never
+from a generated net name, and states what it reads. A first run (``make eco1-plan``) only lists the nets read,
+the spares claimed with their distance to the pins they join, the edits and the number of nets to be rerouted.
+For each gate the nearest unused spare of its kind is taken, a gate being unused while its output is open and its
+dont_touch set, and a flip-flop while its D pin is on a spare tie net. A spare flip-flop that follows another
+spare on its chain is passed over, since the register-by-register proof would then rest on a register that the
+reference lacks. Its dont_touch and that of its tie net are cleared first, because the database refuses to
+reconnect a dont_touch instance or net. Its inputs are then taken off the tie net and joined to the nets of the
+change, and only those loads that read the changed signal are moved to its output. Registers are scan flip-flops
+with QN alone, so the change must use the complement or an inverter that already reads the register, and the
+register's own hold loop and the SI pin of the next flip-flop stay on the QN net. A spare flip-flop keeps its
+clock, SE and chain connections, and with no reset pin it takes a synchronous clear from the compute reset.
+Global routing is opened with ``global_route -start_incremental``, the wires of every net whose pins changed, the
+tie nets among them, are destroyed (``odb::dbWire_destroy``), and ``global_route -end_incremental`` and
+``detailed_route`` route them again. The script stops on any router violation. The tie nets get their dont_touch
+back after the route. No cell is added, moved or resized and the fill stays, so the base layers are unchanged.
 
-The patched copy of the RTL is synthesized as the RTL is and proved against its own reference, and the fixed
-netlist is proved against that netlist register by register. The routed netlist without the fix must be found to
-differ. The sign-off configuration has no ``[frozen]`` entry, so the base layers are compared with the routed
-layout's DEF (same cells, masters, places and orientations, block pins and supply wiring) until one is added.
-
-The procedure was tried once on the routed layout of release 1.0, with the in-sync bit of the packet header held
-at 0 while ``flag_al_missing`` is set (run r13). That trial is not part of the release. One NOR2 spare, 11.9 um
-from its pins, carried the fix, only the four changed nets were rerouted, the router and the sign-off routing, LVS and
-DRC checks found nothing, and the slack at both corners was unchanged.
+The patched copy of the RTL is synthesized as the RTL is, only as the reference, and proved against the patched
+RTL. The ECO netlist is proved against that reference register by register, with the spare flip-flop named after
+the register that it holds in a copy for the proof (scripts/eco_rename.py, from the change's own record), and the
+routed netlist of the earlier release must be found to differ (``make eco1-equiv``). The sign-off configuration
+of the change holds a ``[frozen]`` table against the earlier release's routed DEF, and its own targets limit the
+cells added, removed, moved and resized to none and the rerouted nets to the plan's count.
 
 Every spare flip-flop is in the ``clk`` domain, so a fix in the ``pclk`` half of the APB bridge finds spare gates
 but no spare register.
+
+8. Releases
+===========
+
+8.1 Release 1.1
+---------------
+
+Release 1.1 changes the function of two fields and is made in metal only on the routed layout of release 1.0,
+with nine of the spare cells (section 7). The table below lists what changes for the chip. The Redhead-RLM
+interface specification gives the revision and its rows.
+
+==================== ================================================ ================================================
+Item                 Release 1.0                                      Release 1.1
+==================== ================================================ ================================================
+Header, word 0       ``in_sync`` (bit 9) and ``out_of_sync`` (bit 10)  both 0 while ``flag_al_missing`` (bit 12) is
+                     follow the levels that have candidates            set; the rest of the packet as in 1.0
+ERR register         bits [4:0], W1C                                  bit 5 ``flag_missing`` added, W1C: set by every
+                                                                      evaluation that ends with ``flag_al_missing``
+                                                                      set, invalid ones included, in the cycle its
+                                                                      flags are loaded; cleared by the compute reset;
+                                                                      ERR reads [5:0]
+ID register          as 1.0                                           unchanged, so software cannot tell the two
+                                                                      releases apart by ID
+Pins and outline     as 1.0                                           unchanged, same LEF pins and obstructions
+Timing and power     as 1.0                                           unchanged within the sign-off figures
+                                                                      (run r16)
+Masks                                                                 V1 to V6 and M2 to M7 redrawn; base layers,
+                                                                      M1, V7, M8, V8 and M9 unchanged
+==================== ================================================ ================================================
+
+The set of ``flag_missing`` comes at least one cycle before word 0 of the packet is pushed into the result FIFO,
+so at least three cycles before that word can move on the result stream. An ERR read that starts after word 0 has
+moved therefore returns bit 5 set. A clearing write in the cycle of a new event keeps the bit, as for bits 0 to 4.
+
+8.2 Building each release
+-------------------------
+
+Both releases build from the same repository. Release 1.0 is the RTL of rtl/ taken through the flow; release 1.1
+is the change of eco/flag_missing applied to the routed database of release 1.0, so the 1.0 layout is always built
+first. The targets are these.
+
+======================================== ==========================================================================
+Command                                  Result
+======================================== ==========================================================================
+``make finish views-1.0``                release 1.0: routed layout in build/flow, views in build/flow/views
+``make eco1-layout views-1.1``           release 1.1: ECO layout in build/eco1/flow, views in
+                                         build/eco1/flow/views
+``make signoff``                         both layouts and their views, both sign-off runs side by side, and the
+                                         project's own checks of both
+======================================== ==========================================================================
+
+The sign-off configurations are signoff/redhead_rlm.toml (1.0) and signoff/redhead_rlm_eco1.toml (1.1). The
+second reads the patched copy of the sources that ``make eco1-src`` writes into build/eco1/src, the reference
+netlist of ``make eco1-synth`` and the ECO layout, and holds the ``[frozen]`` table and the targets of section 7.

@@ -43,18 +43,16 @@ ECO1_FLOW   := $(ECO1_DIR)/flow
 ECO1_CHANGE := eco/$(ECO1_NAME)/change.tcl
 ECO1_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/eco_edit.tcl $(ECO1_CHANGE) $(FLOW_COMMON)
 
+# Nets outside the change that the detailed router may reroute, pins kept.
+# The plan's bound on rerouted nets is its own count and these.
+ECO1_NEIGHBOURS := 5
+
 # $(call eco1_stage,script,log name,settings)
 eco1_stage = echo "eco1      $(2)"; mkdir -p $(ECO1_FLOW)/logs; \
-  $(FLOW_ENV) FLOW_BUILD='$(ECO1_FLOW)' ECO_START='$(FLOW_DIR)/6_final.odb' ECO_CHANGE='$(ECO1_CHANGE)' $(3) \
+  $(FLOW_ENV) FLOW_BUILD='$(ECO1_FLOW)' ECO_START='$(FLOW_DIR)/6_final.odb' ECO_CHANGE='$(ECO1_CHANGE)' \
+  ECO_NEIGHBOURS=$(ECO1_NEIGHBOURS) $(3) \
   $(call PNR_RUN,$(FLOW_SCRIPTS)/$(1),$(ECO1_FLOW)/logs/$(2).log) > /dev/null \
   || { tail -n 30 $(ECO1_FLOW)/logs/$(2).log; exit 1; }
-
-# $(call eco1_timing,mode,constraints)
-eco1_timing = echo "timing    eco1 $(1)"; \
-  $(FLOW_ENV) FLOW_BUILD='$(ECO1_FLOW)' REPORT_STAGE=6_final REPORT_MODE=$(1) REPORT_SDC='$(2)' \
-  REPORT_TREE_BUILT=1 REPORT_PARASITICS=extract \
-  $(call PNR_RUN,$(FLOW_SCRIPTS)/timing_report.tcl,$(ECO1_FLOW)/logs/6_final.$(1).log) > /dev/null \
-  || { tail -n 30 $(ECO1_FLOW)/logs/6_final.$(1).log; exit 1; }
 
 $(ECO1_FLOW)/eco_plan.txt: $(ECO1_INPUTS)
 	@$(call eco1_stage,eco_edit.tcl,eco_plan,ECO_PLAN_ONLY=1)
@@ -70,9 +68,6 @@ $(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/6_final.def
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
 	  -rd gds_files="$(GDS_LIBRARIES)" -rd allow_empty='fakeram*' \
 	  > $(ECO1_FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/logs/gds.log; rm -f $@; exit 1; }
-
-$(ECO1_FLOW)/reports/6_final.%.timing.rpt: $(ECO1_FLOW)/6_final.odb
-	@$(call eco1_timing,$*,$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)))
 
 .PHONY: eco1-plan eco1-layout
 eco1-plan: $(ECO1_FLOW)/eco_plan.txt
@@ -106,8 +101,10 @@ eco1-synth: $(ECO1_SYNTH)/$(TOP).v
 # =============================================================================
 # The reference netlist is proved against the patched RTL, and the ECO
 # netlist against the reference register by register. The routed netlist of
-# release 1.0 must be found to differ from the reference. An undecided or
-# failed run is never taken for either.
+# release 1.0 must be found to differ from the reference. In copies of both
+# netlists for the proofs, the spare flip-flop that the change wired is named
+# after the register it holds. An undecided or failed run is never taken for
+# either.
 ECO1_EQUIV   := $(ECO1_DIR)/equivalence
 ECO1_IGNORED := "TAPCELL*", "FILLER*"
 
@@ -133,7 +130,9 @@ $(ECO1_EQUIV)/pass: $(ECO1_SYNTH)/$(TOP).v $(ECO1_FLOW)/6_final.v $(FLOW_DIR)/6_
 	$(call eco1_netlist_job,$$root/layout,$$root/eco_netlist.v); \
 	if [ $$status -ne 0 ]; then echo "FAIL  ECO netlist against the reference (exit $$status, $$root/layout/run.log)"; exit 1; fi; \
 	echo "pass  ECO netlist against the reference ($$($(call EQUIV_VERDICT,$$root/layout)))"; \
-	$(call eco1_netlist_job,$$root/release_1.0,$(FLOW_DIR)/6_final.v); \
+	$(PYTHON) scripts/eco_rename.py --map $(ECO1_FLOW)/register_map.txt --reference $(ECO1_SYNTH)/$(TOP).v \
+	  $(FLOW_DIR)/6_final.v $$root/release_1.0_netlist.v > $$root/rename_1.0.log || { cat $$root/rename_1.0.log; exit 1; }; \
+	$(call eco1_netlist_job,$$root/release_1.0,$$root/release_1.0_netlist.v); \
 	if [ $$status -ne $(EQUIV_EXIT_DIFFERENT) ]; then \
 	  echo "FAIL  routed netlist of release 1.0 not found to differ (exit $$status, $$root/release_1.0/run.log)"; exit 1; \
 	fi; \
@@ -164,3 +163,85 @@ eco1-checks-bad: $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v
 	@grep -v '^#' $(ECO1_FLOW)/spares_used.txt | tail -n +2 > $(ECO1_CHECKS)/spares_used_short.txt
 	@$(call expect_failure,$(ECO1_FLOORPLAN) --used $(ECO1_CHECKS)/spares_used_short.txt $(ECO1_FLOW)/6_final.def,$(ECO1_CHECKS)/floorplan_bad.log,^FAIL  spare_ties .* not tied)
 	@$(MAKE) --no-print-directory check-scan-bad SCAN_NETLIST=$(ECO1_FLOW)/6_final.v CHECKS_DIR=$(ECO1_CHECKS)
+
+# =============================================================================
+# Picture and wiring of the ECO layout
+# =============================================================================
+# The picture draws the spares and nets that the change recorded, on the ECO
+# layout. A recorded net that kept only its driver has no wiring and is named
+# in the legend, while any other recorded net without wiring stops the
+# picture. The wiring report compares the layout net by net with the routed
+# layout of release 1.0 and fails when a net outside the record changed, a
+# recorded net did not, or a supply shape differs. doc/ holds a copy of the
+# picture, which changes only through eco1-doc-picture.
+ECO1_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO1_RECORDS  := $(ECO1_FLOW)/spares_used.txt $(ECO1_FLOW)/nets_changed.txt
+ECO1_PICTURE  := $(ECO1_FLOW)/pictures/eco1.png
+ECO1_TITLE    := redhead_rlm release 1.1, ECO $(ECO1_NAME) on $(ECO1_FLOW)/6_final.def
+ECO1_WIRING   := $(ECO1_FLOW)/reports/eco1_wiring.rpt
+
+# $(call eco1_picture_run,DEF,spares list,PNG)
+eco1_picture_run = $(PICTURE_PYTHON) $(FLOW_SCRIPTS)/eco_picture.py --def $(1) --spares $(2) --out $(3) \
+  --nets $(ECO1_FLOW)/nets_changed.txt --tech-lef $(ECO1_TECH_LEF) $(PICTURE_LEFS) --title '$(ECO1_TITLE)'
+
+# $(call eco1_wiring_run,ECO DEF)
+eco1_wiring_run = $(PYTHON) $(FLOW_SCRIPTS)/eco_wiring.py --tech-lef $(ECO1_TECH_LEF) --neighbours $(ECO1_NEIGHBOURS) \
+  --before $(FLOW_DIR)/6_final.def --after $(1) --nets $(ECO1_FLOW)/nets_changed.txt
+
+$(ECO1_PICTURE): $(ECO1_FLOW)/6_final.def $(ECO1_RECORDS) $(FLOW_SCRIPTS)/eco_picture.py \
+    $(FLOW_SCRIPTS)/eco_wiring.py $(PICTURE_SCRIPT)
+	@echo "picture   eco1"
+	@mkdir -p $(@D)
+	@$(call eco1_picture_run,$<,$(ECO1_FLOW)/spares_used.txt,$@) > $(@:.png=.log) 2>&1 \
+	  || { tail -n 20 $(@:.png=.log); exit 1; }
+
+$(ECO1_WIRING): $(FLOW_DIR)/6_final.def $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/nets_changed.txt \
+    $(FLOW_SCRIPTS)/eco_wiring.py
+	@echo "wiring    eco1"
+	@mkdir -p $(@D) $(ECO1_FLOW)/logs
+	@$(call eco1_wiring_run,$(ECO1_FLOW)/6_final.def) --report $@ > $(ECO1_FLOW)/logs/eco1_wiring.log 2>&1 \
+	  || { cat $(ECO1_FLOW)/logs/eco1_wiring.log; exit 1; }
+
+.PHONY: eco1-picture eco1-doc-picture eco1-wiring
+eco1-picture: $(ECO1_PICTURE)
+	@head -n 1 $(ECO1_PICTURE:.png=.log)
+
+eco1-doc-picture: eco1-picture
+	cp $(ECO1_PICTURE) doc/eco1_layout.png
+
+eco1-wiring: $(ECO1_WIRING)
+	@cat $<
+
+# Each bad copy must be refused for its own fault, whatever else the layout
+# holds: one M2 segment of a net outside the record moved up a row, one M8
+# stripe of the supplies dropped, a spare that is not on the layout, and a
+# recorded net stripped of its wiring.
+ECO1_BAD_DIR   := $(ECO1_CHECKS)/bad_copies
+ECO1_BAD_NET   := _000001_
+ECO1_BAD_WIRED := eco_header_in_sync
+
+.PHONY: eco1-wiring-bad eco1-picture-bad
+eco1-wiring-bad: $(FLOW_DIR)/6_final.def $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/nets_changed.txt
+	@mkdir -p $(ECO1_BAD_DIR)
+	@if grep -qx '$(ECO1_BAD_NET)' $(ECO1_FLOW)/nets_changed.txt; then echo "$(ECO1_BAD_NET) is in the record"; exit 1; fi
+	@awk -v net='$(ECO1_BAD_NET)' '/^NETS / { nets = 1 } nets && $$1 == "-" { name = $$2 } \
+	  nets && name == net && !moved && $$1 == "NEW" && $$2 == "M2" && $$9 == "*" { $$5 += 270; moved = 1 } \
+	  { print } END { exit !moved }' $(ECO1_FLOW)/6_final.def > $(ECO1_BAD_DIR)/moved_segment.def
+	@$(call expect_failure,$(call eco1_wiring_run,$(ECO1_BAD_DIR)/moved_segment.def),$(ECO1_BAD_DIR)/moved_segment.log,^FAIL  changed outside the list .*$(ECO1_BAD_NET))
+	@rm -f $(ECO1_BAD_DIR)/moved_segment.def
+	@awk '/^SPECIALNETS / { special = 1 } /^END SPECIALNETS/ { special = 0 } \
+	  special && !dropped && $$1 == "NEW" && $$2 == "M8" { dropped = 1; next } \
+	  { print } END { exit !dropped }' $(ECO1_FLOW)/6_final.def > $(ECO1_BAD_DIR)/supply_m8.def
+	@$(call expect_failure,$(call eco1_wiring_run,$(ECO1_BAD_DIR)/supply_m8.def),$(ECO1_BAD_DIR)/supply_m8.log,^FAIL  supply net [^ ]+ differs on M8)
+	@rm -f $(ECO1_BAD_DIR)/supply_m8.def
+
+eco1-picture-bad: $(ECO1_FLOW)/6_final.def $(ECO1_RECORDS)
+	@mkdir -p $(ECO1_BAD_DIR)
+	@{ cat $(ECO1_FLOW)/spares_used.txt; echo "spare_nowhere NOR2x1_ASAP7_75t_L 0.0 0.0 0.0"; } \
+	  > $(ECO1_BAD_DIR)/spares_extra.txt
+	@$(call expect_failure,$(call eco1_picture_run,$(ECO1_FLOW)/6_final.def,$(ECO1_BAD_DIR)/spares_extra.txt,$(ECO1_BAD_DIR)/spares_extra.png),$(ECO1_BAD_DIR)/spares_extra.log,spare spare_nowhere of the list is not in the DEF)
+	@awk -v net='$(ECO1_BAD_WIRED)' '/^NETS / { nets = 1 } nets && $$1 == "-" { name = $$2 } \
+	  nets && name == net && ($$1 == "NEW" || $$2 == "ROUTED") { if ($$NF == ";") print "      ;"; cut = 1; next } \
+	  { print } END { exit !cut }' $(ECO1_FLOW)/6_final.def > $(ECO1_BAD_DIR)/unwired_net.def
+	@$(call expect_failure,$(call eco1_picture_run,$(ECO1_BAD_DIR)/unwired_net.def,$(ECO1_FLOW)/spares_used.txt,$(ECO1_BAD_DIR)/unwired_net.png),$(ECO1_BAD_DIR)/unwired_net.log,net $(ECO1_BAD_WIRED) of the list has [0-9]+ pins and no wiring)
+	@rm -f $(ECO1_BAD_DIR)/unwired_net.def

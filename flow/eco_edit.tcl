@@ -405,7 +405,9 @@ if {!$eco_plan_only} {
 }
 source $::env(ECO_CHANGE)
 
-plan "[llength $eco_touched] nets to be changed and rerouted"
+set neighbours $::env(ECO_NEIGHBOURS)
+plan "[llength $eco_touched] nets to be changed and rerouted, bound [expr {[llength $eco_touched] + $neighbours}]\
+  with up to $neighbours neighbours that the detailed router may reroute"
 set record [open $build/eco_plan.txt w]
 puts $record [join $eco_plan \n]
 close $record

@@ -40,9 +40,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The plan's bound: its 30 changed nets and up to 5 neighbours that the
+# detailed router may reroute
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 35
 
 # ------------------------------------------------------------------------------
 # Modes
