@@ -366,7 +366,7 @@ signoff: finish views eco1-layout eco1-synth
 	$(FLOORPLAN_CHECK) $(PLACED_DEF) || touch $(SIGNOFF_DIR)/failed
 	$(MAKE) --no-print-directory checks checks-bad || touch $(SIGNOFF_DIR)/failed
 	$(MAKE) --no-print-directory views-sdc-bad eco1-checks eco1-checks-bad eco1-equiv eco1-wiring eco1-wiring-bad \
-	  eco1-picture-bad || touch $(SIGNOFF_DIR)/failed
+	  eco1-picture-bad eco1-cases eco1-cases-bad eco1-model-test eco1-bench-on-1.0 || touch $(SIGNOFF_DIR)/failed
 	@[ ! -e $(SIGNOFF_DIR)/failed ]
 
 # the checks that need only the sources; coverage joins at RTL freeze
@@ -509,7 +509,8 @@ top-trial-bad:
 
 # Each step runs on its own; a step whose prerequisite failed is counted as
 # failed without running.
-CI_STEPS := model-test signoff-quick signoff-quick-eco1 place equiv-place early check-floorplan check-floorplan-bad
+CI_STEPS := model-test eco1-model-test eco1-cases signoff-quick signoff-quick-eco1 place equiv-place early \
+  check-floorplan check-floorplan-bad
 CI_NEEDS := equiv-place:place early:place check-floorplan:place check-floorplan-bad:place
 
 .PHONY: ci test

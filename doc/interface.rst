@@ -2,6 +2,17 @@
 Redhead-RLM interface specification
 ===================================
 
+Redhead-RLM is reached through its FFT bus, its result stream and an APB register port. This specification
+gives their ports, registers and packet, and the outcome of every conflict. It is at revision 1.1, which describes
+release 1.1. The revisions are listed below, and the rows that revision 1.1 changed say so.
+
+======== ===================================================================================================
+Revision Change
+======== ===================================================================================================
+1.0      First issue, for release 1.0.
+1.1      in_sync and out_of_sync are 0 while flag_al_missing is set, and ERR gains bit 5, flag_missing.
+======== ===================================================================================================
+
 1. Ports
 ========
 
@@ -71,8 +82,10 @@ Bits    Field             Meaning
 ======= ================= ==================================================================================
 7:0     tag               the evaluation's tag
 8       snapshot          the evaluated snapshot
-9       in_sync           worst BLER of FLAGCFG.is_al at FLAGCFG.flag_gran below Q_in
-10      out_of_sync       worst BLER of FLAGCFG.oos_al at FLAGCFG.flag_gran above Q_out
+9       in_sync           worst BLER of FLAGCFG.is_al at FLAGCFG.flag_gran below Q_in, and flag_al_missing 0
+                          (revision 1.1)
+10      out_of_sync       worst BLER of FLAGCFG.oos_al at FLAGCFG.flag_gran above Q_out, and flag_al_missing 0
+                          (revision 1.1)
 11      invalid           the snapshot held no valid capture; words 1 to 4 are zero and both flags are 0
 12      flag_al_missing   FLAGCFG names an aggregation level without candidates
 15:13   0
@@ -83,7 +96,8 @@ Bits    Field             Meaning
 63:48   0
 ======= ================= ==================================================================================
 
-An invalid packet still carries tag, snapshot, n_cce, nsym, candidates and flag_al_missing in word 0.
+An invalid packet still carries tag, snapshot, n_cce, nsym, candidates and flag_al_missing in word 0. Release 1.0
+sets each flag whenever its own level has candidates, whatever flag_al_missing is.
 
 Word 1+a carries aggregation level code a (0 to 3 for 2, 4, 8 and 16 CCEs) as below, and is zero when that level
 has no candidates. Granularity 0 is sameAsREG-bundle and granularity 1 is allContiguousRBs. Every BLER is an
@@ -111,7 +125,8 @@ Address Name       Access  Fields                                               
 0x004   STATUS     RO      [3:0] capture queue level, [7:4] evaluation queue level, [8] capture         0
                            writing, [9] evaluation running, [10] snapshot 0 valid, [11] snapshot 1
                            valid
-0x008   ERR        W1C     [0] cap_full, [1] ev_full, [2] cap_param, [3] ev_param, [4] missed           0
+0x008   ERR        W1C     [0] cap_full, [1] ev_full, [2] cap_param, [3] ev_param, [4] missed,          0
+                           [5] flag_missing (revision 1.1)
 0x00C   MISSED     RO, WC  [15:0] missed captures, saturating; a write clears it                       0
 0x010   NOISE0     RO      [11:0] noise_log of snapshot 0, signed, 1/32 log2 units                     0
 0x014   NOISE1     RO      [11:0] noise_log of snapshot 1                                              0
@@ -132,6 +147,12 @@ Address Name       Access  Fields                                               
 to
 0x7FC
 ======= ========== ======= =========================================================================== ==========
+
+A bit of ERR is set by its event and cleared by a write with a 1 in its place. An event in the cycle of a clearing
+write is kept, and compute reset clears every bit. flag_missing is set by every evaluation that ends with
+flag_al_missing set, invalid ones included, at the latest in the cycle in which word 0 of its packet moves on the
+result stream, so an ERR read begun after that word has moved returns it set. ERR reads bits 5:0 from revision
+1.1 and bits 4:0 in release 1.0.
 
 Writes to the read-only registers ID, STATUS, NOISE0 and NOISE1 are answered OKAY and change nothing. In STATUS the
 capture level counts captures queued and not yet ended, the head included, and the evaluation level counts

@@ -245,3 +245,156 @@ eco1-picture-bad: $(ECO1_FLOW)/6_final.def $(ECO1_RECORDS)
 	  { print } END { exit !cut }' $(ECO1_FLOW)/6_final.def > $(ECO1_BAD_DIR)/unwired_net.def
 	@$(call expect_failure,$(call eco1_picture_run,$(ECO1_BAD_DIR)/unwired_net.def,$(ECO1_FLOW)/spares_used.txt,$(ECO1_BAD_DIR)/unwired_net.png),$(ECO1_BAD_DIR)/unwired_net.log,net $(ECO1_BAD_WIRED) of the list has [0-9]+ pins and no wiring)
 	@rm -f $(ECO1_BAD_DIR)/unwired_net.def
+
+# =============================================================================
+# Cases of revision 1.1
+# =============================================================================
+
+# The patched generator writes every case into the build folder. A case that
+# revision 1.1 changes must equal its committed copy in ECO1_CASES, and every
+# other case must keep the data of tests/cases, which the patched bench reads.
+ECO1_CASES     ?= eco/$(ECO1_NAME)/cases
+ECO1_CASES_OUT := $(ECO1_DIR)/cases
+ECO1_CASE_DATA := beats.hex apb.hex packets.hex
+
+.PHONY: eco1-cases eco1-cases-bad eco1-model-test
+
+eco1-cases: $(ECO1_DESIGN)
+	@rm -rf $(ECO1_CASES_OUT)
+	$(PYTHON) $(ECO1_SRC)/model/gen_cases.py --out $(ECO1_CASES_OUT)
+	@failed=0; found=0; \
+	for folder in $(ECO1_CASES_OUT)/*/; do \
+	  [ -d "$$folder" ] || continue; \
+	  found=1; name=$$(basename $$folder); changed=0; \
+	  for file in $(ECO1_CASE_DATA); do cmp -s $(CASES_DIR)/$$name/$$file $$folder$$file || changed=1; done; \
+	  if [ -d $(ECO1_CASES)/$$name ]; then \
+	    if [ $$changed -eq 0 ]; then \
+	      echo "FAIL  $(ECO1_CASES)/$$name: revision 1.1 leaves this case as in $(CASES_DIR)"; failed=1; \
+	    elif diff -r -q $(ECO1_CASES)/$$name $$folder > /dev/null; then \
+	      echo "pass  $(ECO1_CASES)/$$name equals the generator's"; \
+	    else \
+	      diff -r -q $(ECO1_CASES)/$$name $$folder || true; \
+	      echo "FAIL  $(ECO1_CASES)/$$name differs from the generator's"; failed=1; \
+	    fi; \
+	  elif [ $$changed -eq 0 ]; then \
+	    echo "pass  $(CASES_DIR)/$$name holds the data of revision 1.1"; \
+	  else \
+	    echo "FAIL  $$name: revision 1.1 changes the case, but $(ECO1_CASES)/$$name is missing"; failed=1; \
+	  fi; \
+	done; \
+	[ $$found -eq 1 ] || { echo "FAIL  the generator wrote no case"; failed=1; }; \
+	for folder in $(ECO1_CASES)/*/; do \
+	  [ -d "$$folder" ] || continue; \
+	  [ -d $(ECO1_CASES_OUT)/$$(basename $$folder) ] || { echo "FAIL  $$folder is not written by the generator"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The comparison must refuse a committed copy with one expected word changed
+eco1-cases-bad: $(ECO1_DESIGN)
+	@rm -rf $(ECO1_DIR)/cases_bad
+	@mkdir -p $(ECO1_DIR)/cases_bad
+	@cp -r $(ECO1_CASES)/. $(ECO1_DIR)/cases_bad/
+	@sed -i '1s/^./f/' $(ECO1_DIR)/cases_bad/errors/packets.hex
+	@if cmp -s $(ECO1_CASES)/errors/packets.hex $(ECO1_DIR)/cases_bad/errors/packets.hex; then \
+	  echo "FAIL  the bad copy equals the committed one"; exit 1; fi
+	@if $(MAKE) --no-print-directory eco1-cases ECO1_CASES=$(ECO1_DIR)/cases_bad > $(ECO1_DIR)/cases_bad.log 2>&1; then \
+	  echo "FAIL  eco1-cases passed a changed copy ($(ECO1_DIR)/cases_bad.log)"; exit 1; fi
+	@grep '^FAIL' $(ECO1_DIR)/cases_bad.log | sed 's/^FAIL  /refused as it must be: /'
+
+# The model's tests on the patched copy, with the cases of revision 1.1 first
+eco1-model-test: $(ECO1_DESIGN)
+	RLM_CASES=$(CURDIR)/$(ECO1_CASES):$(CURDIR)/$(CASES_DIR) $(PYTHON) -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model/tests
+
+# =============================================================================
+# Patched bench
+# =============================================================================
+
+# Every run of the patched design.json, built and judged as make bench does,
+# with the seconds that each run took
+ECO1_BENCH_DIR   := $(ECO1_DIR)/bench
+ECO1_BENCH_10DIR := $(ECO1_DIR)/bench_1.0
+
+eco1_design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ECO1_DESIGN)")); print(" ".join($(1)))')
+eco1_runs   = $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO1_DESIGN)"))["bench"]["plusargs"]))'
+
+# $(call eco1_run,binary or simulator command,log)
+eco1_run = start=$$(date +%s%N); status=0; $(1) > $(2) 2>&1 || status=$$?; \
+  seconds=$$(( ($$(date +%s%N) - start) / 10000000 )); seconds=$$(printf '%d.%02d' $$((seconds / 100)) $$((seconds % 100)))
+
+ECO1_BENCH_BINARY := $(ECO1_BENCH_DIR)/verilator/V$(BENCH_TOP)
+ECO1_10_BINARY    := $(ECO1_BENCH_10DIR)/verilator/V$(BENCH_TOP)
+
+$(ECO1_BENCH_BINARY): private RTL_FILES = $(call eco1_design,d["files"])
+$(ECO1_BENCH_BINARY) $(ECO1_10_BINARY): private BENCH_FILES = $(call eco1_design,d["bench"]["files"])
+$(ECO1_BENCH_BINARY) $(ECO1_10_BINARY): private BENCH_INC = $(call eco1_design,d["bench"]["inc"])
+$(ECO1_BENCH_BINARY) $(ECO1_10_BINARY): $(ECO1_DESIGN)
+	rm -rf $(@D)
+	mkdir -p $(dir $(@D))
+	$(call SIM_VERILATOR_BUILD,$(@D)) > $(dir $(@D))verilator.build.log 2>&1 || { tail -n 30 $(dir $(@D))verilator.build.log; exit 1; }
+
+.PHONY: eco1-bench eco1-bench-verilator eco1-bench-fourstate eco1-bench-on-1.0
+
+eco1-bench:
+	@failed=0; \
+	$(MAKE) --no-print-directory eco1-bench-verilator || failed=1; \
+	$(MAKE) --no-print-directory eco1-bench-fourstate || failed=1; \
+	exit $$failed
+
+eco1-bench-verilator: $(ECO1_BENCH_BINARY)
+	@failed=0; while read -r arguments; do \
+	  log=$(ECO1_BENCH_DIR)/verilator.$(run_name).log; \
+	  $(call eco1_run,$< $$arguments +period_ns=$(CLK_PERIOD_NS),$$log); \
+	  if $(bench_judge); then echo "pass  $$log ($$seconds s)"; else echo "FAIL  $$log ($$seconds s)"; failed=1; fi; \
+	done < <($(eco1_runs)); exit $$failed
+
+eco1-bench-fourstate: private RTL_FILES = $(call eco1_design,d["files"])
+eco1-bench-fourstate: private BENCH_FILES = $(call eco1_design,d["bench"]["files"])
+eco1-bench-fourstate: private BENCH_INC = $(call eco1_design,d["bench"]["inc"])
+eco1-bench-fourstate: $(ECO1_DESIGN)
+	@mkdir -p $(ECO1_BENCH_DIR)
+	@failed=0; while read -r arguments; do \
+	  log=$(ECO1_BENCH_DIR)/fourstate.$(run_name).log; \
+	  $(call eco1_run,$(call SIM_FOURSTATE,$$arguments),$$log); \
+	  if $(bench_judge); then echo "pass  $$log ($$seconds s)"; else echo "FAIL  $$log ($$seconds s)"; failed=1; fi; \
+	done < <($(eco1_runs)); exit $$failed
+
+# The new tests against release 1.0: the patched bench on the locked RTL.
+# Every run with a test or case of revision 1.1 must fail and every other run
+# must pass. The new test and the two changed cases also run alone, and each
+# log must hold the misses listed for it, so a build or run that merely
+# stops is not taken for the expected failure.
+ECO1_10_RUNS   := +test=flag_missing +test=errors +test=coreset_configs
+ECO1_10_MISSES := \
+  'flag_missing|out-of-sync level missing: word 0 is' \
+  'flag_missing|in-sync level missing: word 0 is' \
+  'flag_missing|out-of-sync level 2 missing: word 0 is' \
+  'flag_missing|in-sync level 16 missing: word 0 is' \
+  'flag_missing|out-of-sync level missing: ERR reads 00000000 after word 0 moved' \
+  'flag_missing|out-of-sync level missing, after a write of every other bit: ERR reads 00000000' \
+  'flag_missing|collision sweep offset -15: a clearing write lost the event set in its own cycle' \
+  'flag_missing|before the compute reset: ERR reads 00000000, expected 00000020' \
+  'errors|case errors packet 8 word 0: 0000001300461316, expected 0000001300461116' \
+  'errors|read 0x008 = 00000010, expected 00000030' \
+  'coreset_configs|case coreset_configs packet 17 word 0' \
+  'coreset_configs|read 0x008 = 00000000, expected 00000020'
+
+eco1-bench-on-1.0: $(ECO1_10_BINARY)
+	@failed=0; while read -r arguments; do \
+	  log=$(ECO1_BENCH_10DIR)/verilator.$(run_name).log; \
+	  $(call eco1_run,$< $$arguments +period_ns=$(CLK_PERIOD_NS),$$log); \
+	  if $(bench_judge); then result=pass; else result=fail; fi; \
+	  if echo "$$arguments" | grep -qE 'flag_missing|errors|coreset_configs'; then expected=fail; else expected=pass; fi; \
+	  if ! grep -q '^BENCH ' $$log; then \
+	    echo "FAIL  $$log: no verdict line, exit $$status"; failed=1; \
+	  elif [ $$result = $$expected ]; then \
+	    echo "$$result  $$log, as expected on 1.0 ($$seconds s)"; \
+	  else \
+	    echo "FAIL  $$log: $$result on 1.0, expected $$expected"; failed=1; \
+	  fi; \
+	done < <($(eco1_runs); printf '%s\n' $(ECO1_10_RUNS)); \
+	while IFS='|' read -r run miss; do \
+	  log=$(ECO1_BENCH_10DIR)/verilator.test=$$run.log; \
+	  if grep -qF -- "$$miss" $$log; then echo "miss  test=$$run: $$miss"; \
+	  else echo "FAIL  test=$$run on 1.0 lacks: $$miss"; failed=1; fi; \
+	done < <(printf '%s\n' $(ECO1_10_MISSES)); \
+	exit $$failed
