@@ -221,7 +221,9 @@ one search space with n_CI = 0. The L1 controller gives Y already reduced modulo
    floor((sum + floor(M/2)) / M).
 6. Register FLAGCFG names the aggregation level that decides each flag and the granularity. out_of_sync is set when
    that level has candidates and its worst BLER exceeds Q_out. in_sync is set when its level has candidates and its
-   worst BLER is below Q_in. flag_al_missing is set when either named level has no candidates.
+   worst BLER is below Q_in. flag_al_missing is set when either named level has no candidates. From release 1.1
+   (interface specification, revision 1.1), in_sync and out_of_sync are both 0 while flag_al_missing is set, and
+   such an evaluation sets ERR bit 5.
 
 4. Memories
 ===========

@@ -181,3 +181,14 @@ tree just before the commit named, which holds the same files.
      - 10,817
      - release 1.0 at the commit that mends CI: SIGNOFF PASS in both runs, nothing pending, CI 7 of 7; see
        r15_release.rst
+   * - r16
+     - 82537d3
+     - release 1.1: metal-only change on the routed layout of 1.0, ``signoff run --record`` of its configuration
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 0)
+     - 10,817
+     - nine spares wired, no cell added, moved or resized, 31 nets rerouted (bound 35); SIGNOFF PASS with
+       ``[frozen]``; the new test fails on 1.0; see r16_release_1.1_eco.rst
