@@ -126,7 +126,9 @@ shift  SS     +722.93, 0, +24.22            +722.6, 0, +24.2
 shift  FF     +833.18, 0, +7.44             +833.1, 0, +7.4
 ====== ====== ============================= =============================
 
-The largest difference, 2.0 ps in the FF setup slack of the functional mode, is on the path from ``res_ready``.
+On the release 1.1 layout (run r16) the read gave the same figures, but +257.28 ps for the FF setup slack of the
+functional mode. The largest difference, 2.0 ps in the FF setup slack of the functional mode, is on the path from
+``res_ready``.
 The project's own timing takes its reference registers before the parasitics are read, and its ``clk`` register
 arrives 0.9 ps earlier at FF than the one of the delivered file. OpenSTA also gives the RVT cell
 ``OA331x1_ASAP7_75t_R`` on that path 49.9 ps, where the project's timer gives 52.7 ps. ``make views-sdc-bad`` sees
