@@ -172,7 +172,8 @@ eco1-checks-bad: $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v
 # in the legend, while any other recorded net without wiring stops the
 # picture. The wiring report compares the layout net by net with the routed
 # layout of release 1.0 and fails when a net outside the record changed, a
-# recorded net did not, or a supply shape differs. doc/ holds a copy of the
+# recorded net did not, or a supply shape differs. Up to ECO1_NEIGHBOURS nets
+# that the router moved beside the change, pins kept, are named and pass. doc/ holds a copy of the
 # picture, which changes only through eco1-doc-picture.
 ECO1_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ECO1_RECORDS  := $(ECO1_FLOW)/spares_used.txt $(ECO1_FLOW)/nets_changed.txt

@@ -276,6 +276,29 @@ class Reader:
             self.vias[cut] = self.vias.get(cut, 0) + via["array"][0] * via["array"][1]
 
 
+# Distance within which a rerouted neighbour must lie from the change
+NEAR_UM = 2.0
+
+
+def shape_box(shape):
+    """Bounding box of a wire, patch, point or via, or None for other shapes."""
+    kind = shape[0]
+    if kind == "wire":
+        return (shape[1], shape[2], shape[4], shape[5])
+    if kind == "rect":
+        return (shape[1], shape[2], shape[3], shape[4])
+    if kind == "point":
+        return (shape[1], shape[2], shape[1], shape[2])
+    if kind == "via":
+        return (shape[2], shape[3], shape[2], shape[3])
+    return None
+
+
+def boxes_within(first, second, distance):
+    return (first[0] - distance <= second[2] and second[0] - distance <= first[2]
+            and first[1] - distance <= second[3] and second[1] - distance <= first[3])
+
+
 def read_def(path, kinds, tech_cuts, only=None):
     """Nets and special nets of a DEF by name; only limits the nets read."""
     cuts = dict(tech_cuts)
@@ -436,10 +459,25 @@ def compare(args):
     listed_set = set(listed)
     changed_set = set(changed)
     # The detailed router may move a few neighbours of the changed nets. Up to
-    # the plan's allowance they pass, named, as long as their pins stay.
+    # the plan's allowance they pass, named, as long as their pins stay and
+    # every moved shape lies within NEAR_UM of the new wiring of a listed net.
     outside = [name for name in changed if name not in listed_set]
+    near = NEAR_UM * dbu
+    listed_boxes = [box for name in listed if name in after
+                    for shapes in after[name].shapes.values() for box in map(shape_box, shapes) if box]
+
+    def beside_change(name):
+        for layer in set(before[name].shapes) | set(after[name].shapes):
+            old_shapes = set(before[name].shapes.get(layer, ()))
+            new_shapes = set(after[name].shapes.get(layer, ()))
+            for shape in old_shapes ^ new_shapes:
+                moved = shape_box(shape)
+                if moved is None or not any(boxes_within(moved, box, near) for box in listed_boxes):
+                    return False
+        return True
+
     neighbours = [name for name in outside if name in before and name in after
-                  and before[name].pins == after[name].pins]
+                  and before[name].pins == after[name].pins and beside_change(name)]
     if len(neighbours) <= args.neighbours:
         outside = [name for name in outside if name not in neighbours]
     else:
