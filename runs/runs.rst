@@ -192,3 +192,14 @@ tree just before the commit named, which holds the same files.
      - 10,817
      - nine spares wired, no cell added, moved or resized, 31 nets rerouted (bound 35); SIGNOFF PASS with
        ``[frozen]``; the new test fails on 1.0; see r16_release_1.1_eco.rst
+   * - r17
+     - 862c644
+     - ``make signoff`` of both releases from a clean clone, ``signoff run --release`` of 1.1
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 0)
+     - 10,817
+     - release 1.1: SIGNOFF PASS for both configurations, own checks and 19 bad inputs pass, release run PASS,
+       CI 10 of 10; see r17_release_1.1.rst
