@@ -46,5 +46,6 @@ the ECO DEF to that of run r16, so every layout figure of run r16 stands: setup 
 rerouted. Release 1.0's configuration passed on its own layout with its record unchanged (18 of 18). The committed
 views of both releases equal the rebuilt ones.
 
-The release run of commit 862c644 itself was started after ``make signoff`` and is not part of this record; the
-release run above was made on the clone of 3b7a77c, whose layout, views, sources and configurations are the same.
+``signoff run signoff/redhead_rlm_eco1.toml --release`` on the clone of 862c644, after its ``make signoff``, gave
+SIGNOFF PASS with 31 checks in 37 min 19 s (frozen 11 of 11, goals 12 of 12, record 18 of 18), as the release run of
+the clone of 3b7a77c had.
