@@ -37,10 +37,6 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
 
-# Release 1.1, the metal-only ECO of release 1.0
-SIGNOFF_ECO1_CONFIG := signoff/$(TOP)_eco1.toml
-SIGNOFF_ECO1        := signoff run $(SIGNOFF_ECO1_CONFIG) -j 4 -D build=$(BUILD)
-
 include tools/tools.mk
 include tools/eco.mk
 
@@ -81,6 +77,35 @@ $(BUILD)/model/cases.done: $(STAMPS)/cases.sha
 
 .PHONY: model
 model: rtl/rlm_tables_pkg.sv $(BUILD)/model/cases.done
+
+# The generator must write every case of CASES_COMMITTED again byte for
+# byte. The bad input is a copy with one expected word changed.
+CASES_COMMITTED ?= $(CASES_DIR)
+CASES_CHECK_DIR := $(BUILD)/model/cases_check
+
+.PHONY: model-cases model-cases-bad
+model-cases:
+	@rm -rf $(CASES_CHECK_DIR)
+	@$(PYTHON) model/gen_cases.py --out $(CASES_CHECK_DIR) > /dev/null
+	@failed=0; found=0; \
+	for folder in $(CASES_CHECK_DIR)/*/; do \
+	  [ -d "$$folder" ] || continue; found=$$((found + 1)); name=$$(basename $$folder); \
+	  if diff -r -q $(CASES_COMMITTED)/$$name $$folder; then echo "pass  $(CASES_COMMITTED)/$$name equals the generator's"; \
+	  else echo "FAIL  $(CASES_COMMITTED)/$$name differs from the generator's"; failed=1; fi; \
+	done; \
+	[ $$found -gt 0 ] || { echo "FAIL  the generator wrote no case"; failed=1; }; \
+	exit $$failed
+
+model-cases-bad:
+	@rm -rf $(BUILD)/model/cases_bad
+	@mkdir -p $(BUILD)/model/cases_bad
+	@cp -r $(CASES_DIR)/. $(BUILD)/model/cases_bad/
+	@sed -i '1s/^./f/' $(BUILD)/model/cases_bad/errors/packets.hex
+	@if cmp -s $(CASES_DIR)/errors/packets.hex $(BUILD)/model/cases_bad/errors/packets.hex; then \
+	  echo "FAIL  the bad copy equals the committed one"; exit 1; fi
+	@if $(MAKE) --no-print-directory model-cases CASES_COMMITTED=$(BUILD)/model/cases_bad > $(BUILD)/model/cases_bad.log 2>&1; then \
+	  echo "FAIL  model-cases passed a changed copy ($(BUILD)/model/cases_bad.log)"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/model/cases_bad.log | sed 's/^FAIL  /refused as it must be: /'
 
 # =============================================================================
 # Lint
@@ -171,7 +196,7 @@ FLOW_SETTINGS  ?= $(wildcard flow/*.mk flow/*.tcl)
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
-include flow/eco1.mk
+include flow/eco_change.mk
 else
 .PHONY: floorplan place cts route finish eco views
 floorplan place cts route finish eco views:
@@ -352,21 +377,18 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR
 
 .PHONY: signoff signoff-quick early check-floorplan check-floorplan-bad
 
-# Whole runs of both releases side by side on their finished layouts and
-# views, then the checks that sign-off does not make. Each run's log is kept
-# beside its folder and its verdict printed.
-signoff: finish views eco1-layout eco1-synth
+# The whole run on the finished layout and views, then the checks that
+# sign-off does not make. The run's log is kept beside its folder and its
+# verdict printed.
+signoff: finish views
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/failed
-	@echo "signoff   $(SIGNOFF_CONFIG) and $(SIGNOFF_ECO1_CONFIG)"
-	@$(SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP) > $(SIGNOFF_DIR)/$(TOP).log 2>&1 & first=$$!; \
-	$(SIGNOFF_ECO1) --out $(SIGNOFF_DIR)/$(TOP)_eco1 > $(SIGNOFF_DIR)/$(TOP)_eco1.log 2>&1 & second=$$!; \
-	wait $$first || touch $(SIGNOFF_DIR)/failed; wait $$second || touch $(SIGNOFF_DIR)/failed; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$(TOP).log $(SIGNOFF_DIR)/$(TOP)_eco1.log || true
+	@echo "signoff   $(SIGNOFF_CONFIG)"
+	@$(SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP) > $(SIGNOFF_DIR)/$(TOP).log 2>&1 || touch $(SIGNOFF_DIR)/failed; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$(TOP).log || true
 	$(FLOORPLAN_CHECK) $(PLACED_DEF) || touch $(SIGNOFF_DIR)/failed
 	$(MAKE) --no-print-directory checks checks-bad || touch $(SIGNOFF_DIR)/failed
-	$(MAKE) --no-print-directory views-sdc-bad eco1-checks eco1-checks-bad eco1-equiv eco1-wiring eco1-wiring-bad \
-	  eco1-picture-bad eco1-cases eco1-cases-bad eco1-model-test eco1-bench-on-1.0 || touch $(SIGNOFF_DIR)/failed
+	$(MAKE) --no-print-directory views-sdc-bad eco-wiring eco-wiring-bad || touch $(SIGNOFF_DIR)/failed
 	@[ ! -e $(SIGNOFF_DIR)/failed ]
 
 # the checks that need only the sources; coverage joins at RTL freeze
@@ -377,11 +399,6 @@ model-test:
 
 signoff-quick:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/quick
-
-# the lock of release 1.1 and its patched bench
-.PHONY: signoff-quick-eco1
-signoff-quick-eco1: $(ECO1_DESIGN)
-	$(SIGNOFF_ECO1) --only lock,design,bench --out $(SIGNOFF_DIR)/quick_eco1
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
@@ -509,8 +526,7 @@ top-trial-bad:
 
 # Each step runs on its own; a step whose prerequisite failed is counted as
 # failed without running.
-CI_STEPS := model-test eco1-model-test eco1-cases signoff-quick signoff-quick-eco1 place equiv-place early \
-  check-floorplan check-floorplan-bad
+CI_STEPS := model-test model-cases model-cases-bad signoff-quick place equiv-place early check-floorplan check-floorplan-bad
 CI_NEEDS := equiv-place:place early:place check-floorplan:place check-floorplan-bad:place
 
 .PHONY: ci test

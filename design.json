@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=passthrough",
       "+test=regs",
-      "+test=errors",
+      "+test=errors,flag_missing",
       "+test=coreset_configs",
       "+test=reset_clk",
       "+test=reset_pclk",

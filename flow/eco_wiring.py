@@ -361,7 +361,7 @@ def count(items, noun):
     return f"{len(items)} {noun}" + ("" if len(items) == 1 else "s")
 
 
-def read_list(path):
+def read_list(path, empty_allowed=False):
     names = []
     with open(path) as text:
         for line in text:
@@ -371,7 +371,7 @@ def read_list(path):
             if len(line.split()) != 1:
                 fail(f"{path}: '{line}' is not one net name")
             names.append(plain(line))
-    if not names:
+    if not names and not empty_allowed:
         fail(f"{path} lists no nets")
     return names
 
@@ -398,7 +398,7 @@ def layer_order(layers):
 
 def compare(args):
     kinds, cuts = read_tech(args.tech_lef)
-    listed = read_list(args.nets)
+    listed = read_list(args.nets, args.no_change)
     before, special_before, dbu = read_def(args.before, kinds, cuts)
     after, special_after, dbu_after = read_def(args.after, kinds, cuts)
     if dbu != dbu_after:
@@ -532,6 +532,8 @@ def main():
     parser.add_argument("--nets", required=True, help="the nets that the change may touch, one a line")
     parser.add_argument("--neighbours", type=int, default=0,
                         help="nets outside the list that the router may reroute, pins unchanged")
+    parser.add_argument("--no-change", action="store_true",
+                        help="an empty list is allowed, for a layout compared with its own base")
     parser.add_argument("--report")
     sys.exit(compare(parser.parse_args()))
 

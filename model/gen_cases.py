@@ -18,8 +18,8 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from rlm_model import (CaptureDesc, EngineConfig, EvalDesc, JobModel, capture_legal, eval_errors, eval_legal,
-                       gold, table_word)
+from rlm_model import (ERR_FLAG_MISSING, CaptureDesc, EngineConfig, EvalDesc, JobModel, capture_legal,
+                       eval_errors, eval_legal, flag_level_missing, gold, table_word)
 from rlm_tables import rha_real
 
 # -----------------------------------------------------------------------------
@@ -71,6 +71,8 @@ ERR_EV_FULL = 0x2
 ERR_CAP_PARAM = 0x4
 ERR_EV_PARAM = 0x8
 ERR_MISSED = 0x10
+
+REVISION = "1.1"
 
 OP_END = 0
 OP_WRITE = 1
@@ -295,6 +297,8 @@ class Program:
         self.config = EngineConfig()
         self.specs = []
         self.model = None
+        self.flagged = []
+        self.expectations = {}
 
     # pushes
     def capture(self, desc, spec, missed=False):
@@ -322,6 +326,8 @@ class Program:
             self.script.wait_packets(index - 7)
         self.evaluations.append(EvaluationJob(desc, self.last_capture[desc.snapshot]))
         self.evaluations_on[desc.snapshot].append(index)
+        if flag_level_missing(desc, self.config):
+            self.flagged.append(index)
         self.script.set_registers(zip((EV0, EV1, EV2, EV3), desc.registers()))
         self.script.write(EV_PUSH, 0, ("evaluation", index))
         self.actions.append(("evaluation", index))
@@ -348,6 +354,21 @@ class Program:
 
     def wait_all(self):
         self.script.wait_packets(len(self.evaluations))
+
+    # ERR, with flag_missing from the flagged evaluations pushed since it was cleared
+    def read_err(self, bits):
+        done = [index for index in self.flagged if index < self.script.waited]
+        queued = [index for index in self.flagged if index >= self.script.waited]
+        if queued:
+            self.expectations[len(self.script.ops)] = expect_not_started(queued)
+        self.script.read(ERR, bits | (ERR_FLAG_MISSING if done else 0))
+
+    def clear_err(self, bits):
+        if bits & ERR_FLAG_MISSING:
+            if any(index >= self.script.waited for index in self.flagged):
+                raise ValueError("flag_missing cleared before every flagged evaluation has ended")
+            self.flagged = []
+        self.script.write(ERR, bits)
 
     # model
     def run_model(self):
@@ -501,6 +522,27 @@ def expect_levels(captures_pending, evaluations_queued):
             return f"levels {pending}, {queued}, {active}, {writing}"
         return None
     return check
+
+
+def expect_not_started(indices):
+    def check(timeline, begin, end):
+        if any(timeline["starts"][index] <= end + EVENT_GUARD for index in indices):
+            return "a flagged evaluation may start before the ERR read ends"
+        return None
+    return check
+
+
+def joined(expectations, more):
+    """Both sets of checks; an op that has one in each gets both."""
+    result = dict(expectations)
+    for position, check in more.items():
+        if position in result:
+            first = result[position]
+            result[position] = lambda timeline, begin, end, first=first, check=check: (
+                first(timeline, begin, end) or check(timeline, begin, end))
+        else:
+            result[position] = check
+    return result
 
 
 def expect_captures_ended(indices):
@@ -681,7 +723,7 @@ def build_workload(lines):
     program.wait_all()
 
     expectations = {}
-    script.read(ERR, 0)
+    program.read_err(0)
     script.read(MISSED, 0)
     script.read(NOISE0, program.noise_after(2))
     expectations[len(script.ops) - 1] = expect_captures_ended([2])
@@ -689,7 +731,7 @@ def build_workload(lines):
     script.read(STATUS, 0xC00)
     expectations[len(script.ops) - 1] = expect_levels(0, 0)
     program.specs = specs
-    return program, expectations
+    return program, joined(expectations, program.expectations)
 
 
 def workload_case():
@@ -783,11 +825,13 @@ def build_configs(lines):
         for ev in evaluations[number * group:(number + 1) * group]:
             program.evaluation(ev)
     program.wait_all()
-    script.read(ERR, 0)
+    program.read_err(0)
+    program.clear_err(ERR_FLAG_MISSING)
+    program.read_err(0)
     script.read(NOISE0, program.noise_after(1))
     script.read(NOISE1, program.noise_after(2))
     script.read(STATUS, 0xC00)
-    return program, {len(script.ops) - 1: expect_levels(0, 0)}
+    return program, joined({len(script.ops) - 1: expect_levels(0, 0)}, program.expectations)
 
 
 def configs_case():
@@ -937,7 +981,7 @@ def build_errors(lines, table_addresses=None):
     script = program.script
     placer = Placer(lines)
     expectations = {}
-    script.read(ERR, 0)
+    program.read_err(0)
     script.read(STATUS, 0)
 
     # evaluations on snapshots that never held a capture
@@ -968,18 +1012,18 @@ def build_errors(lines, table_addresses=None):
     extra = CaptureDesc(snapshot=1, carrier=0, slot=11, symbol=1, comb=0, cinit=9, rb_start=0, n_rb=12)
     program.capture_refused(extra, ("capture_full",))
     expectations[len(script.ops) - 1] = expect_levels(4, 0)
-    script.read(ERR, ERR_CAP_FULL)
-    script.write(ERR, ERR_CAP_FULL)
-    script.read(ERR, 0)
+    program.read_err(ERR_CAP_FULL)
+    program.clear_err(ERR_CAP_FULL)
+    program.read_err(0)
     for ev in boundary_evaluations():
         program.evaluation(ev)
     script.read(STATUS, 0x084)
     expectations[len(script.ops) - 1] = expect_levels(4, 8)
     program.evaluation_refused(reference_eval(rng, 0x18, 1), ("evaluation_full",))
     expectations[len(script.ops) - 1] = expect_levels(4, 8)
-    script.read(ERR, ERR_EV_FULL)
-    script.write(ERR, ERR_EV_FULL)
-    script.read(ERR, 0)
+    program.read_err(ERR_EV_FULL)
+    program.clear_err(ERR_EV_FULL)
+    program.read_err(0)
     program.captures[0].after_op = len(script.ops) - 1
 
     # missed capture: snapshot 0 is still being read when its next occasion comes
@@ -1009,13 +1053,15 @@ def build_errors(lines, table_addresses=None):
     program.evaluation(reference_eval(rng, 0x24, 0))
     program.wait_all()
 
-    script.read(ERR, ERR_MISSED)
+    program.read_err(ERR_MISSED)
     expectations[len(script.ops) - 1] = expect_captures_ended(range(len(program.captures)))
     script.read(MISSED, 1)
     script.write(MISSED, 0)
     script.read(MISSED, 0)
-    script.write(ERR, ERR_MISSED)
-    script.read(ERR, 0)
+    program.clear_err(ERR_MISSED)
+    program.read_err(0)
+    program.clear_err(ERR_FLAG_MISSING)
+    program.read_err(0)
     script.read(NOISE0, program.noise_after(7))
     script.read(NOISE1, program.noise_after(5))
     script.read(STATUS, 0xC00)
@@ -1024,29 +1070,29 @@ def build_errors(lines, table_addresses=None):
     # every illegal field is refused and flagged
     for desc in illegal_captures():
         program.capture_refused(desc, None)
-        script.read(ERR, ERR_CAP_PARAM)
-        script.write(ERR, ERR_CAP_PARAM)
+        program.read_err(ERR_CAP_PARAM)
+        program.clear_err(ERR_CAP_PARAM)
     for desc in illegal_evaluations():
         program.evaluation_refused(desc, None)
-        script.read(ERR, ERR_EV_PARAM)
-        script.write(ERR, ERR_EV_PARAM)
-    script.read(ERR, 0)
+        program.read_err(ERR_EV_PARAM)
+        program.clear_err(ERR_EV_PARAM)
+    program.read_err(0)
 
     # ERR bits clear one at a time
     program.capture_refused(illegal_captures()[0], None)
     program.evaluation_refused(illegal_evaluations()[0], None)
-    script.read(ERR, ERR_CAP_PARAM | ERR_EV_PARAM)
-    script.write(ERR, 0)
-    script.read(ERR, ERR_CAP_PARAM | ERR_EV_PARAM)
-    script.write(ERR, ERR_CAP_PARAM)
-    script.read(ERR, ERR_EV_PARAM)
-    script.write(ERR, ERR_EV_PARAM)
-    script.read(ERR, 0)
+    program.read_err(ERR_CAP_PARAM | ERR_EV_PARAM)
+    program.clear_err(0)
+    program.read_err(ERR_CAP_PARAM | ERR_EV_PARAM)
+    program.clear_err(ERR_CAP_PARAM)
+    program.read_err(ERR_EV_PARAM)
+    program.clear_err(ERR_EV_PARAM)
+    program.read_err(0)
     script.read(STATUS, 0xC00)
     expectations[len(script.ops) - 1] = expect_levels(0, 0)
     program.wait_all()
     program.specs = specs
-    return program, expectations
+    return program, joined(expectations, program.expectations)
 
 
 def errors_case():
@@ -1070,7 +1116,7 @@ CASE_NOTES = {
                        "levels and candidate offsets, under four engine settings.",
     "regs": "Register reset values, read and write, table writes and readback, unmapped addresses.",
     "errors": "Illegal capture and evaluation fields, ERR clearing, both queues full, evaluations without a valid "
-              "capture and a missed capture.",
+              "capture, a missed capture and ERR.flag_missing.",
 }
 
 
@@ -1086,7 +1132,7 @@ def write_case(root, name, program, specs, length, timelines):
     nominal = timelines["nominal"]["end"]
     slow = max(timeline["end"] for timeline in timelines.values())
     readme = [
-        f"Case {name}: generated by model/gen_cases.py (python3 model/gen_cases.py --out tests/cases).",
+        f"Case {name}, revision {REVISION}: generated by model/gen_cases.py of release {REVISION}.",
         "Do not edit these files; change the generator and run it again.",
         "",
         CASE_NOTES[name],

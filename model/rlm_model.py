@@ -27,6 +27,8 @@ WINDOW0_DATA = 0xFF
 WINDOW1_DATA = 0x0F
 MEAN_SCALE = 910
 
+ERR_FLAG_MISSING = 0x20
+
 
 # -----------------------------------------------------------------------------
 # Integer arithmetic
@@ -580,6 +582,11 @@ def packet_header(ev, invalid, in_sync, out_of_sync, missing):
     return word
 
 
+def flag_level_missing(ev, config):
+    """flag_al_missing: FLAGCFG names a level without candidates."""
+    return int(ev.cand[config.oos_al] == 0 or ev.cand[config.is_al] == 0)
+
+
 def candidate_engine(acc, ev, table, config, reads=None):
     """Five result words of a valid evaluation."""
     starts = candidates(ev)
@@ -599,17 +606,17 @@ def candidate_engine(acc, ev, table, config, reads=None):
                            | mean[code][0] << 16
                            | worst[code][1] << 32
                            | mean[code][1] << 48)
-    missing = int(ev.cand[config.oos_al] == 0 or ev.cand[config.is_al] == 0)
-    out_of_sync = int(ev.cand[config.oos_al] > 0 and worst[config.oos_al][config.flag_gran] > config.q_out)
-    in_sync = int(ev.cand[config.is_al] > 0 and worst[config.is_al][config.flag_gran] < config.q_in)
+    # neither flag is reported while a flagged level is missing
+    missing = flag_level_missing(ev, config)
+    out_of_sync = int(not missing and worst[config.oos_al][config.flag_gran] > config.q_out)
+    in_sync = int(not missing and worst[config.is_al][config.flag_gran] < config.q_in)
     words[0] = packet_header(ev, 0, in_sync, out_of_sync, missing)
     return words
 
 
 def invalid_packet(ev, config):
     """Packet of an evaluation whose snapshot holds no valid capture."""
-    missing = int(ev.cand[config.oos_al] == 0 or ev.cand[config.is_al] == 0)
-    return [packet_header(ev, 1, 0, 0, missing), 0, 0, 0, 0]
+    return [packet_header(ev, 1, 0, 0, flag_level_missing(ev, config)), 0, 0, 0, 0]
 
 
 def evaluate(rows, noise_log, ev, table, config, reads=None):
@@ -676,5 +683,7 @@ class JobModel:
             packet = invalid_packet(ev, self.config)
         else:
             packet = evaluate(snapshot.rows, snapshot.noise_log, ev, self.table, self.config, self.table_reads)
+        if flag_level_missing(ev, self.config):
+            self.err |= ERR_FLAG_MISSING
         self.packets.append(packet)
         return packet

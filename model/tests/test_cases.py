@@ -5,7 +5,7 @@ import os
 
 import pytest
 
-from rlm_model import CaptureDesc, EngineConfig, EvalDesc, JobModel
+from rlm_model import ERR_FLAG_MISSING, CaptureDesc, EngineConfig, EvalDesc, JobModel
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 
@@ -63,6 +63,10 @@ def test_case_replay(name):
             desc = EvalDesc.from_registers(*(registers[a] for a in (0x060, 0x064, 0x068, 0x06C)))
             if op == 1:
                 assert model.push_eval(desc) is not None
+        elif address == 0x008 and op == 1:
+            model.err &= ~data
+        elif address == 0x008 and op == 2 and data & ERR_FLAG_MISSING:
+            assert model.err & ERR_FLAG_MISSING, "flag_missing read with no flagged evaluation since its clear"
     expected = read_hex(os.path.join(folder, "packets.hex"))
     produced = [word for packet in model.packets for word in packet]
     assert produced == expected
