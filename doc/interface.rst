@@ -121,7 +121,7 @@ The registers lie in the ``clk`` domain and are reached over APB. Addresses are 
 ======= ========== ======= =========================================================================== ==========
 Address Name       Access  Fields                                                                      Reset
 ======= ========== ======= =========================================================================== ==========
-0x000   ID         RO      identification                                                              0x524C4D01
+0x000   ID         RO      identification                                                              0x524C4D02
 0x004   STATUS     RO      [3:0] capture queue level, [7:4] evaluation queue level, [8] capture         0
                            writing, [9] evaluation running, [10] snapshot 0 valid, [11] snapshot 1
                            valid

@@ -536,7 +536,7 @@ module control_tb;
       apb_transfer(1'b0, A_ID, 32'd0, data, err);
       tries++;
     end while (err && tries < 20);
-    check(!err && data == 32'h524C_4D01, "bridge did not recover after reset");
+    check(!err && data == 32'h524C_4D02, "bridge did not recover after reset");
   endtask
 
   // ===========================================================================
@@ -762,7 +762,7 @@ module control_tb;
     logic [11:0] unmapped [8] = '{12'h024, 12'h03C, 12'h050, 12'h05C, 12'h074, 12'h3FC, 12'h800, 12'hFFC};
     logic [11:0] job_words [10] = '{A_CAP0, A_CAP1, A_CAP2, A_CAP_PUSH, A_EV0, A_EV1, A_EV2, A_EV3, A_EV_PUSH, A_ERR};
     $display("-- register file");
-    apb_expect(A_ID, 32'h524C_4D01);
+    apb_expect(A_ID, 32'h524C_4D02);
     apb_expect(A_STATUS, 32'h0000_0000);
     apb_expect(A_ERR, 32'h0);
     apb_expect(A_MISSED, 32'h0);
@@ -798,11 +798,11 @@ module control_tb;
     apb_expect(A_EV_PUSH, 32'h0);
 
     // Byte offsets are ignored
-    apb_expect(12'h002, 32'h524C_4D01);
+    apb_expect(12'h002, 32'h524C_4D02);
 
     // Read-only registers keep their values
     apb_write(A_ID, 32'h0);
-    apb_expect(A_ID, 32'h524C_4D01);
+    apb_expect(A_ID, 32'h524C_4D02);
     apb_write(A_NOISE0, 32'hFFF);
     apb_expect(A_NOISE0, 32'h0);
     apb_write(A_STATUS, 32'hFFFF_FFFF);
