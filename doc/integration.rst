@@ -5,12 +5,12 @@ Redhead-RLM integration notes
 1. Hand-off views
 =================
 
-The block is delivered as one hard macro. ``make views`` builds every view of both releases from their routed
-layouts, those of release 1.0 into build/flow/views and those of release 1.1, the metal-only ECO, into
-build/eco1/flow/views. ``make signoff`` builds the views of release 1.0 before its run. The abstract and both
-timing models are also committed, in views/ for release 1.0 and in views/1.1/ for release 1.1, and the sign-off run
-checks that a rebuild gives the same files (Liberty figures within 1% or 0.5 ps). After a change of a layout,
-``make views-update`` copies the new ones there.
+The block is delivered as one hard macro. ``make views`` builds every view from the routed layout into
+build/flow/views, and ``make signoff`` builds them before its run. The abstract and both timing models are also
+committed in views/, and the sign-off run checks that a rebuild gives the same files (Liberty figures within 1% or
+0.5 ps). After a change of the layout, ``make views-update`` copies the new ones there. The figures of this section
+are those of releases 1.0 and 1.1, each built from its own commit (section 8.2). The source of release 2.0 has not
+been laid out yet, and the committed views are still those of release 1.0.
 
 1.1 Views
 ---------
@@ -459,10 +459,12 @@ dont_touch   gates and tie cells dont_touch, flip-flops free                    
 ============ ========================================================================== ====================
 
 A metal-only change is a script on the routed database of the release it changes, with the fill in place, and not
-the ECO stage, whose timing repair removes the fill and legalizes. Release 1.1 is made so (section 8,
-``make eco1-layout``): flow/eco_edit.tcl loads the routed database and sources the change, which for 1.1 is
-eco/flag_missing/change.tcl. The change finds every net from register names and the structure around them, never
-from a generated net name, and states what it reads. A first run (``make eco1-plan``) only lists the nets read,
+the ECO stage, whose timing repair removes the fill and legalizes. Release 1.1 was made so (section 8). A change
+lives in a folder eco/NAME/ with its edit, change.tcl, and the patches of the RTL, model, bench and design.json that
+it stands for, and the make targets of flow/eco_change.mk build and check it with ``CHANGE=NAME``.
+flow/eco_edit.tcl loads the routed database and sources the change (``make eco-layout``). The change finds every net
+from register names and the structure around them, never from a generated net name, and states what it reads. A
+first run (``make eco-plan``) only lists the nets read,
 the spares claimed with their distance to the pins they join, the edits and the number of nets to be rerouted.
 For each gate the nearest unused spare of its kind is taken, a gate being unused while its output is open and its
 dont_touch set, and a flip-flop while its D pin is on a spare tie net. A spare flip-flop that follows another
@@ -481,9 +483,14 @@ back after the route. No cell is added, moved or resized and the fill stays, so 
 The patched copy of the RTL is synthesized as the RTL is, only as the reference, and proved against the patched
 RTL. The ECO netlist is proved against that reference register by register, with the spare flip-flop named after
 the register that it holds in a copy for the proof (scripts/eco_rename.py, from the change's own record), and the
-routed netlist of the earlier release must be found to differ (``make eco1-equiv``). The sign-off configuration
-of the change holds a ``[frozen]`` table against the earlier release's routed DEF, and its own targets limit the
-cells added, removed, moved and resized to none and the rerouted nets to the plan's count.
+routed netlist of the earlier release must be found to differ (``make eco-equiv``). The wiring comparison
+(``make eco-wiring``, flow/eco_wiring.py) holds the ECO layout to the change's record net by net and the supplies
+shape by shape, and refuses a moved segment of a net outside the record and a dropped M8 stripe
+(``make eco-wiring-bad``). With no change named, it compares the layout with itself, and ``make signoff`` runs it
+and its bad copies so. The floorplan check takes the spares that the change wired (``make eco-checks``) and refuses
+a record that leaves one out. The sign-off configuration of a change holds a ``[frozen]`` table against the
+earlier release's routed DEF, and its own targets limit the cells added, removed, moved and resized to none and the
+rerouted nets to the plan's count.
 
 Every spare flip-flop is in the ``clk`` domain, so a fix in the ``pclk`` half of the APB bridge finds spare gates
 but no spare register.
@@ -508,8 +515,7 @@ ERR register         bits [4:0], W1C                                  bit 5 ``fl
                                                                       set, invalid ones included, in the cycle its
                                                                       flags are loaded; cleared by the compute reset;
                                                                       ERR reads [5:0]
-ID register          as 1.0                                           unchanged, so software cannot tell the two
-                                                                      releases apart by ID
+ID register          0x524C4D01                                       0x524C4D01, as 1.0
 Pins and outline     as 1.0                                           unchanged, same LEF pins and obstructions
 Timing and power     as 1.0                                           unchanged within the sign-off figures
                                                                       (run r16)
@@ -524,20 +530,27 @@ moved therefore returns bit 5 set. A clearing write in the cycle of a new event 
 8.2 Building each release
 -------------------------
 
-Both releases build from the same repository. Release 1.0 is the RTL of rtl/ taken through the flow; release 1.1
-is the change of eco/flag_missing applied to the routed database of release 1.0, so the 1.0 layout is always built
-first. The targets are these.
+Each release is built from its own commit, in a clean clone with ``build/`` empty. The commands are these.
 
-======================================== ==========================================================================
-Command                                  Result
-======================================== ==========================================================================
-``make finish views-1.0``                release 1.0: routed layout in build/flow, views in build/flow/views
-``make eco1-layout views-1.1``           release 1.1: ECO layout in build/eco1/flow, views in
-                                         build/eco1/flow/views
-``make signoff``                         both layouts and their views, both sign-off runs side by side, and the
-                                         project's own checks of both
-======================================== ==========================================================================
+=========== ========== ============================== ===========================================================
+Release     Commit     Command                        Result
+=========== ========== ============================== ===========================================================
+1.0         26288d6    ``make signoff``               routed layout in build/flow, its views, the sign-off run and
+                                                      the own checks
+1.1         862c644    ``make eco1-layout views-1.1`` the 1.0 layout, then the ECO layout in build/eco1/flow and
+                                                      its views in build/eco1/flow/views
+1.1         862c644    ``make signoff``               both layouts and views, both sign-off runs
+                                                      (signoff/redhead_rlm.toml and signoff/redhead_rlm_eco1.toml)
+                                                      and the own checks of both releases
+=========== ========== ============================== ===========================================================
 
-The sign-off configurations are signoff/redhead_rlm.toml (1.0) and signoff/redhead_rlm_eco1.toml (1.1). The
-second reads the patched copy of the sources that ``make eco1-src`` writes into build/eco1/src, the reference
-netlist of ``make eco1-synth`` and the ECO layout, and holds the ``[frozen]`` table and the targets of section 7.
+At commit 862c644 the RTL of rtl/ is that of release 1.0, and the change of release 1.1 is eco/flag_missing/: its
+edit and the patches that make applies to a copy of the sources for the reference netlist and the patched bench.
+
+8.3 Source of release 2.0
+-------------------------
+
+The current tree holds the source of release 2.0. Its RTL, model and bench carry the function of release 1.1 as
+ordinary code, and the ID register reads 0x524C4D02 (interface specification, revision 2.0). The pins, registers
+and packet are otherwise those of release 1.1. It has not been laid out or signed off, so every layout figure of
+these notes is that of release 1.0 or 1.1.

@@ -3,15 +3,16 @@ Redhead-RLM interface specification
 ===================================
 
 Redhead-RLM is reached through its FFT bus, its result stream and an APB register port. This specification
-gives their ports, registers and packet, and the outcome of every conflict. It is at revision 1.1, which describes
-release 1.1. The revisions are listed below, and the rows that revision 1.1 changed say so.
+gives their ports, registers and packet, and the outcome of every conflict. It is at revision 2.0, the source of
+release 2.0. The revisions are listed below, and the rows that a revision changed name it.
 
-======== ===================================================================================================
-Revision Change
-======== ===================================================================================================
-1.0      First issue, for release 1.0.
-1.1      in_sync and out_of_sync are 0 while flag_al_missing is set, and ERR gains bit 5, flag_missing.
-======== ===================================================================================================
+======== ======== ==========================================================================================
+Revision Release  Change
+======== ======== ==========================================================================================
+1.0      1.0      First issue.
+1.1      1.1      in_sync and out_of_sync are 0 while flag_al_missing is set, and ERR gains bit 5, flag_missing.
+2.0      2.0      The ID register reads 0x524C4D02. Releases 1.0 and 1.1 read 0x524C4D01.
+======== ======== ==========================================================================================
 
 1. Ports
 ========
@@ -96,7 +97,7 @@ Bits    Field             Meaning
 63:48   0
 ======= ================= ==================================================================================
 
-An invalid packet still carries tag, snapshot, n_cce, nsym, candidates and flag_al_missing in word 0. Release 1.0
+An invalid packet still carries tag, snapshot, n_cce, nsym, candidates and flag_al_missing in word 0. Revision 1.0
 sets each flag whenever its own level has candidates, whatever flag_al_missing is.
 
 Word 1+a carries aggregation level code a (0 to 3 for 2, 4, 8 and 16 CCEs) as below, and is zero when that level
@@ -121,7 +122,7 @@ The registers lie in the ``clk`` domain and are reached over APB. Addresses are 
 ======= ========== ======= =========================================================================== ==========
 Address Name       Access  Fields                                                                      Reset
 ======= ========== ======= =========================================================================== ==========
-0x000   ID         RO      identification                                                              0x524C4D02
+0x000   ID         RO      identification (revision 2.0; 0x524C4D01 in releases 1.0 and 1.1)           0x524C4D02
 0x004   STATUS     RO      [3:0] capture queue level, [7:4] evaluation queue level, [8] capture         0
                            writing, [9] evaluation running, [10] snapshot 0 valid, [11] snapshot 1
                            valid
@@ -152,7 +153,7 @@ A bit of ERR is set by its event and cleared by a write with a 1 in its place. A
 write is kept, and compute reset clears every bit. flag_missing is set by every evaluation that ends with
 flag_al_missing set, invalid ones included, at the latest in the cycle in which word 0 of its packet moves on the
 result stream, so an ERR read begun after that word has moved returns it set. ERR reads bits 5:0 from revision
-1.1 and bits 4:0 in release 1.0.
+1.1 and bits 4:0 in revision 1.0.
 
 Writes to the read-only registers ID, STATUS, NOISE0 and NOISE1 are answered OKAY and change nothing. In STATUS the
 capture level counts captures queued and not yet ended, the head included, and the evaluation level counts

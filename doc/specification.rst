@@ -2,6 +2,18 @@
 Redhead-RLM block specification
 ===============================
 
+This specification is at revision 2.0, the source of release 2.0. The revisions are listed below, and the text that
+a revision changed names it.
+
+======== ======== ==========================================================================================
+Revision Release  Change
+======== ======== ==========================================================================================
+1.0      1.0      First issue.
+1.1      1.1      Both flags are 0 while flag_al_missing is set, and such an evaluation sets ERR bit 5
+                  (section 3.5, step 6).
+2.0      2.0      The ID register gives the revision (interface specification, section 5). No other change.
+======== ======== ==========================================================================================
+
 1. Design
 =========
 
@@ -221,9 +233,9 @@ one search space with n_CI = 0. The L1 controller gives Y already reduced modulo
    floor((sum + floor(M/2)) / M).
 6. Register FLAGCFG names the aggregation level that decides each flag and the granularity. out_of_sync is set when
    that level has candidates and its worst BLER exceeds Q_out. in_sync is set when its level has candidates and its
-   worst BLER is below Q_in. flag_al_missing is set when either named level has no candidates. From release 1.1
-   (interface specification, revision 1.1), in_sync and out_of_sync are both 0 while flag_al_missing is set, and
-   such an evaluation sets ERR bit 5.
+   worst BLER is below Q_in. flag_al_missing is set when either named level has no candidates. in_sync and
+   out_of_sync are both 0 while flag_al_missing is set, and such an evaluation sets ERR bit 5 (interface
+   specification, revision 1.1).
 
 4. Memories
 ===========

@@ -15,19 +15,3 @@ redhead_rlm,setup_slack_ns,0.020034
 redhead_rlm,synth_cells,51319
 redhead_rlm,timed_endpoints,78747
 redhead_rlm,wire_length_um,521620
-redhead_rlm_eco1,bench_coreset_cycles,282
-redhead_rlm_eco1,bench_fft_latency_cycles,2
-redhead_rlm_eco1,cell_area_um2,10817
-redhead_rlm_eco1,core_area_um2,31249
-redhead_rlm_eco1,die_area_um2,32805
-redhead_rlm_eco1,die_aspect_ratio,1.25
-redhead_rlm_eco1,excepted_endpoints,328
-redhead_rlm_eco1,exceptions,7
-redhead_rlm_eco1,hold_slack_ns,0.006389
-redhead_rlm_eco1,max_delays_ns,0.941
-redhead_rlm_eco1,period_ns,0.941
-redhead_rlm_eco1,power_mw,64.2863
-redhead_rlm_eco1,setup_slack_ns,0.020034
-redhead_rlm_eco1,synth_cells,51541
-redhead_rlm_eco1,timed_endpoints,78749
-redhead_rlm_eco1,wire_length_um,521992
