@@ -134,7 +134,7 @@ eco-plan: $(CHANGE_FLOW)/eco_plan.txt
 	@cat $<
 
 eco-layout: $(CHANGE_FLOW)/6_final.gds $(CHANGE_FLOW)/reports/6_final.func.timing.rpt \
-    $(CHANGE_FLOW)/reports/6_final.shift.timing.rpt
+    $(CHANGE_FLOW)/reports/6_final.shift.timing.rpt $(FLOW_REPORTS)/6_final.done
 	@head -n 2 $(FLOW_REPORTS)/6_final.func.timing.rpt $(CHANGE_FLOW)/reports/6_final.func.timing.rpt
 
 # =============================================================================

@@ -31,8 +31,9 @@ checks-bad: check-latency-bad check-depth-bad check-vt-share-bad check-xcheck-ba
 # =============================================================================
 
 # The monitor binds into the block and pairs every bank address register
-# load of a read with the lane input register load that it feeds.
-LATENCY_DIR     = $(CHECKS_DIR)/latency
+# load of a read with the lane input register load that it feeds. The bad
+# run simulates in its own copy, so its log path must be absolute.
+LATENCY_DIR     = $(abspath $(CHECKS_DIR)/latency)
 LATENCY_MONITOR := tb/monitor/rlm_latency_monitor.sv
 
 # $(call latency_run,log)
@@ -54,7 +55,7 @@ check-latency-bad:
 	@$(call check_tree,$(LATENCY_DIR)/bad)
 	@sed -i -f $(CHECK_CASES)/bad_latency/rlm_grid.sed $(LATENCY_DIR)/bad/rtl/rlm_grid.sv
 	@if cmp -s rtl/rlm_grid.sv $(LATENCY_DIR)/bad/rtl/rlm_grid.sv; then echo "FAIL  the bad grid was not made"; exit 1; fi
-	@$(call expect_failure,( cd $(LATENCY_DIR)/bad && $(call latency_run,$(LATENCY_DIR)/bad/workload.log) ),$(LATENCY_DIR)/bad.log,^FAIL  bank-to-lane latency)
+	@$(call expect_failure,( cd $(LATENCY_DIR)/bad && $(call latency_run,$(LATENCY_DIR)/bad/workload.log) ),$(LATENCY_DIR)/bad.log,^FIGURE bank_to_lane_cycles [0-35-9]$$)
 
 # =============================================================================
 # Bank-to-lane register depth of the synthesized netlist
