@@ -288,7 +288,8 @@ mutant-proofs-equiv:
 # copy, in a miter of tests/mutants/ run by SymbiYosys. Only a full proof
 # passes. A patch that does not apply, a missing tool, a counterexample, an
 # undecided result or a run over its time limit fails.
-MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot
+MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot \
+                        candidate_flags_load
 MUTANT_PROOF_SECONDS ?= 300
 
 # Limits above the default, as harness=seconds. The grid snapshot sweep took
@@ -349,7 +350,9 @@ MUTANT_BAD_CASES := lane_magnitude_bit11:lane_output_bit \
                     candidate_word_select:result_buffer_idle_load \
                     capture_queue_valid:capture_queue_single \
                     capture_queue_valid:capture_queue_overfill \
-                    grid_write_snapshot:grid_snapshot_inverted
+                    grid_write_snapshot:grid_snapshot_inverted \
+                    candidate_flags_load:candidate_missing_at_push \
+                    candidate_flags_load:launch_without_space
 
 mutant-proofs-bad: tools-formal
 	@failed=0; \
