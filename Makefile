@@ -294,8 +294,9 @@ MUTANT_PROOF_SECONDS ?= 300
 
 # Limits above the default, as harness=seconds. The grid snapshot sweep took
 # 272 s alone on the machine, and the search for its deliberate counterexample
-# varies from run to run (436 s alone, over 900 s under load).
-MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=1800
+# varies from run to run (436 s alone, over 900 s under load). On the folded
+# RTL the proof itself took 597 s and then 1,739 s beside other jobs.
+MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=3600
 MUTANT_FORMAL_DIR    := $(BUILD)/mutant_proofs
 
 # $(call mutant_proof,harness,patch,job folder) leaves the verdict, the exit
