@@ -288,13 +288,15 @@ mutant-proofs-equiv:
 # copy, in a miter of tests/mutants/ run by SymbiYosys. Only a full proof
 # passes. A patch that does not apply, a missing tool, a counterexample, an
 # undecided result or a run over its time limit fails.
-MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot
+MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot \
+                        candidate_flags_load
 MUTANT_PROOF_SECONDS ?= 300
 
 # Limits above the default, as harness=seconds. The grid snapshot sweep took
 # 272 s alone on the machine, and the search for its deliberate counterexample
-# varies from run to run (436 s alone, over 900 s under load).
-MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=1800
+# varies from run to run (436 s alone, over 900 s under load). On the folded
+# RTL the proof itself took 597 s and then 1,739 s beside other jobs.
+MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=3600
 MUTANT_FORMAL_DIR    := $(BUILD)/mutant_proofs
 
 # $(call mutant_proof,harness,patch,job folder) leaves the verdict, the exit
@@ -349,7 +351,9 @@ MUTANT_BAD_CASES := lane_magnitude_bit11:lane_output_bit \
                     candidate_word_select:result_buffer_idle_load \
                     capture_queue_valid:capture_queue_single \
                     capture_queue_valid:capture_queue_overfill \
-                    grid_write_snapshot:grid_snapshot_inverted
+                    grid_write_snapshot:grid_snapshot_inverted \
+                    candidate_flags_load:candidate_missing_at_push \
+                    candidate_flags_load:launch_without_space
 
 mutant-proofs-bad: tools-formal
 	@failed=0; \
