@@ -207,6 +207,7 @@ endif
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
+include scripts/bench_bad.mk
 
 # =============================================================================
 # Equivalence
@@ -392,7 +393,7 @@ signoff: finish views
 	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$(TOP).log || true
 	$(FLOORPLAN_CHECK) $(PLACED_DEF) || touch $(SIGNOFF_DIR)/failed
 	$(MAKE) --no-print-directory checks checks-bad || touch $(SIGNOFF_DIR)/failed
-	$(MAKE) --no-print-directory views-sdc-bad eco-wiring eco-wiring-bad || touch $(SIGNOFF_DIR)/failed
+	$(MAKE) --no-print-directory views-sdc-bad eco-wiring eco-wiring-bad bench-bad || touch $(SIGNOFF_DIR)/failed
 	@[ ! -e $(SIGNOFF_DIR)/failed ]
 
 # the checks that need only the sources; coverage joins at RTL freeze
