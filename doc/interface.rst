@@ -11,7 +11,8 @@ Revision Release  Change
 ======== ======== ==========================================================================================
 1.0      1.0      First issue.
 1.1      1.1      in_sync and out_of_sync are 0 while flag_al_missing is set, and ERR gains bit 5, flag_missing.
-2.0      2.0      The ID register reads 0x524C4D02. Releases 1.0 and 1.1 read 0x524C4D01.
+2.0      2.0      The ID register reads 0x524C4D02. Releases 1.0 and 1.1 read 0x524C4D01. The latest set time of
+                  ERR.flag_missing is stated as a clk edge, with the same meaning as in revision 1.1.
 ======== ======== ==========================================================================================
 
 1. Ports
@@ -151,8 +152,9 @@ to
 
 A bit of ERR is set by its event and cleared by a write with a 1 in its place. An event in the cycle of a clearing
 write is kept, and compute reset clears every bit. flag_missing is set by every evaluation that ends with
-flag_al_missing set, invalid ones included, at the latest in the cycle in which word 0 of its packet moves on the
-result stream, so an ERR read begun after that word has moved returns it set. ERR reads bits 5:0 from revision
+flag_al_missing set, invalid ones included, at the latest at the ``clk`` edge at which word 0 of its packet moves on
+the result stream, so an ERR read that acts on the register at a later edge returns it set (revision 2.0 states the
+edge; the block specification, section 7, gives the edge at which an access acts). ERR reads bits 5:0 from revision
 1.1 and bits 4:0 in revision 1.0.
 
 Writes to the read-only registers ID, STATUS, NOISE0 and NOISE1 are answered OKAY and change nothing. In STATUS the

@@ -11,7 +11,8 @@ Revision Release  Change
 1.0      1.0      First issue.
 1.1      1.1      Both flags are 0 while flag_al_missing is set, and such an evaluation sets ERR bit 5
                   (section 3.5, step 6).
-2.0      2.0      The ID register gives the revision (interface specification, section 5). No other change.
+2.0      2.0      The ID register gives the revision (interface specification, section 5). Section 7 states the
+                  clk edge at which an APB access acts on a register, as the design already did it.
 ======== ======== ==========================================================================================
 
 1. Design
@@ -331,6 +332,12 @@ request level. The ``clk`` half sees the request through a two-flop synchronizer
 direction in that first cycle, makes the register access and raises an acknowledge level, which it holds until the
 synchronized request falls. The ``pclk`` half gives PREADY with the response once it sees the acknowledge, drops the
 request and starts no new one until it sees the acknowledge low again.
+
+The request rises at the ``pclk`` edge after the one that samples the setup phase. Counting the first ``clk`` edge
+after that as edge 0, the request passes the synchronizer at edge 1, the fields are copied at edge 2 and the access
+acts on the register at edge 3. A write takes effect at that edge, and a read takes the value held before it, so a
+read returns the events of earlier cycles but not one of its own cycle. In silicon the synchronizer can pass the
+request one edge later (revision 2.0 states these edges; the design is unchanged).
 
 A reset of the compute domain sets a flag in that domain that stays set after the reset ends. The ``pclk`` half sees
 the flag through a synchronizer, answers any pending or new transfer with PSLVERR and no effect, drops its request
