@@ -8,8 +8,10 @@ Redhead-RLM design review
 The architecture plan was reviewed against the requirements alone, by working concrete cases through it. Each row
 below holds one failing case, its severity, the fix that the plan now carries and the test or run that covers it.
 Rows R1 to R14 come from the first review of the plan, and row R15 from the first synthesis of the whole block.
-Rows V1 to V4 come from a second reading of the plan, in which nothing was run. The status column gives the final state of
-each finding with the run that covers it.
+Rows V1 to V4 come from a second reading of the plan, in which nothing was run. Rows F1.1-a to F1.1-d come from the
+review of release 1.1 (commit 862c644), which also found that the ID register read the same in releases 1.0 and
+1.1. The source of release 2.0 gives ID 0x524C4D02, which the bench checks in runs ``regs`` and ``workload``. The
+status column gives the final state of each finding with the run that covers it.
 
 2. Findings
 ===========
@@ -167,3 +169,45 @@ The table below lists every finding.
        granularity of each flag, which compares the worst BLER with Q_out or Q_in.
      - bench runs ``workload`` and ``coreset_configs`` (flags compared with the model)
      - met: flags are compared bit-exactly in ``workload`` and ``coreset_configs`` (runs r11 and r12)
+   * - F1.1-a
+     - The flag_missing test read ERR after word 0 of the flagged packet had moved, with the rest of the packet
+       held, so a design that set ERR bit 5 a few cycles after word 0 moved still passed, although the interface
+       specification sets the bit at the latest in that cycle.
+     - medium
+     - A word 0 sweep times the ERR read's access edge against the edge at which word 0 moves, from three edges
+       before to two after, and fails a read one edge or more after it that lacks the bit. The block specification
+       (section 7) now gives the edge at which an access acts, and the collision sweep measures its step instead of
+       expecting the present design's edge.
+     - bench run ``errors,flag_missing``; ``make bench-bad`` (a copy that sets the bit in the cycle after word 0
+       moved)
+     - met: the bad copy is refused by the word 0 sweep and the bench passes in both simulators (run r18). A copy
+       that sets the bit one cycle after the present design still meets the specification (word 0 moves at least
+       three edges after the set) and passes.
+   * - F1.1-b
+     - Mutant ``flags_load`` stuck at 1 in the logic of ``missing_q`` survived the bench with no proof, and the
+       proofs of release 1.0's four survivors were not rerun after ``rlm_candidate`` and ``rlm_regs`` changed.
+     - medium
+     - The mutant reaches no output, because an evaluation is launched only when the result FIFO has room and the
+       header is pushed in the cycle after the flags load. A formal proof of equivalence (``candidate_flags_load``)
+       shows it, with a second task that proves the room condition on the job control, engine and FIFO.
+     - ``make mutant-proofs`` (five proofs) and ``make mutant-proofs-bad`` (eight bad inputs)
+     - met: all five proofs pass on the source of release 2.0 and all eight bad inputs are refused, the two new
+       ones among them; the mutation check leaves the same six survivors (run r18)
+   * - F1.1-c
+     - The sign-off DRC of release 1.1 read 72 of 357 windows, and whether they held the change's wires was not
+       known.
+     - medium
+     - The windows that the change's new or moved wires and its spares touch are listed from the two DEFs
+       (scripts/eco_windows.py), and the sign-off DRC of the 1.1 configuration is run with further seeds.
+     - sign-off DRC of commit 862c644 with seeds 1 and up
+     - met: 45 windows hold the change; run r17 read 17 of them and the runs with seeds 1 to 14 the other 28, each
+       with no violation (run r18)
+   * - F1.1-d
+     - The four-state reset check, the bank-to-lane latency and the netlist depth were not run on the ECO netlist
+       of release 1.1.
+     - low
+     - Each is run on a build of commit 862c644.
+     - ``check-depth`` and ``check-xcheck`` on the ECO netlist; ``check-latency`` on the patched RTL
+     - met in part: netlist depth 4 stages and no control output unknown after reset on the ECO netlist, latency 4
+       cycles on the patched RTL. The latency monitor names RTL hierarchy, so it cannot run on a netlist. The
+       latency check's bad input had never simulated (its log path was relative), which is now fixed (run r18).

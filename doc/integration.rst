@@ -537,15 +537,17 @@ Release     Commit     Command                        Result
 =========== ========== ============================== ===========================================================
 1.0         26288d6    ``make signoff``               routed layout in build/flow, its views, the sign-off run and
                                                       the own checks
-1.1         862c644    ``make eco1-layout views-1.1`` the 1.0 layout, then the ECO layout in build/eco1/flow and
-                                                      its views in build/eco1/flow/views
+1.1         862c644    ``make finish eco1-layout``    the 1.0 layout, then the ECO layout in build/eco1/flow;
+                                                      ``make views-1.1`` then adds its views in
+                                                      build/eco1/flow/views
 1.1         862c644    ``make signoff``               both layouts and views, both sign-off runs
                                                       (signoff/redhead_rlm.toml and signoff/redhead_rlm_eco1.toml)
                                                       and the own checks of both releases
 =========== ========== ============================== ===========================================================
 
 At commit 862c644 the RTL of rtl/ is that of release 1.0, and the change of release 1.1 is eco/flag_missing/: its
-edit and the patches that make applies to a copy of the sources for the reference netlist and the patched bench.
+edit and the patches that make applies to a copy of the sources for the reference netlist and the patched bench. On an empty build folder ``make eco1-layout`` alone makes the ECO layout and then fails on its last line,
+which prints a timing report of 1.0 that ``make finish`` writes, so ``finish`` is named first.
 
 8.3 Source of release 2.0
 -------------------------

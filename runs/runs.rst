@@ -203,3 +203,15 @@ tree just before the commit named, which holds the same files.
      - 10,817
      - release 1.1: SIGNOFF PASS for both configurations, own checks and 19 bad inputs pass, release run PASS,
        CI 10 of 10; see r17_release_1.1.rst
+   * - r18
+     - fb3d89c (sign-off), 72ef290 (proofs), 862c644 (DRC seeds)
+     - source of release 2.0 without layout (sign-off lock, design, bench, coverage and mutants); sign-off DRC of
+       release 1.1 with further seeds, own checks on its ECO netlist
+     - not laid out
+     - not laid out
+     - not laid out
+     - none
+     - 0 (sign-off DRC of 1.1, seeds)
+     - not laid out
+     - release 1.1 folded into the source with ID 0x524C4D02; word 0 sweep and bench-bad; five mutant proofs pass;
+       all 45 DRC windows of the 1.1 change read with no violation; latency bad input fixed; see r18_source_2.0.rst
