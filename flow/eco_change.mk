@@ -12,6 +12,10 @@ CHANGE_FLOW    := $(CHANGE_DIR)/flow
 CHANGE_CHECKS  := $(CHANGE_DIR)/checks
 CHANGE_BAD_DIR := $(CHANGE_CHECKS)/bad_copies
 
+# Nets outside the change that the detailed router may reroute, pins kept.
+# The plan's bound on rerouted nets is its own count and these.
+CHANGE_NEIGHBOURS := 5
+
 # =============================================================================
 # Wiring comparison
 # =============================================================================
@@ -102,10 +106,6 @@ eco-src: $(CHANGE_DESIGN)
 # under the names of a finished layout.
 CHANGE_CHANGE := eco/$(CHANGE)/change.tcl
 CHANGE_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/eco_edit.tcl $(CHANGE_CHANGE) $(FLOW_COMMON)
-
-# Nets outside the change that the detailed router may reroute, pins kept.
-# The plan's bound on rerouted nets is its own count and these.
-CHANGE_NEIGHBOURS := 5
 
 # $(call change_stage,script,log name,settings)
 change_stage = echo "eco       $(2)"; mkdir -p $(CHANGE_FLOW)/logs; \
