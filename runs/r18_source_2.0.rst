@@ -210,7 +210,13 @@ reason, which the target now requires:
 ==========================
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed 9 of 9 at commit 5d2d5c1 in about 14 min, with
-``N/A lock`` there because a clone outside the project folder has no locked folder beside it. CI at the final commit is given in runs/runs.rst.
+``N/A lock`` there because a clone outside the project folder has no locked folder beside it. At commit
+3613b4b, with the bench and the records of this run, CI passed 9 of 9 again in 13 min 20 s.
+
+``make eco-wiring eco-wiring-bad`` with no change named failed at first, because the allowance for router
+neighbours was defined only for a named change and the script got an empty ``--neighbours``. With the definition
+moved (commit 7d573d9) the routed layout of release 1.0 compared with itself passed and both bad copies were
+refused, as ``make signoff`` will run them.
 
 Not run: no layout, sign-off run or own check of the layout was made from the new source. The threshold flavour,
 clock, scan write and scan capture checks were not run on the ECO netlist of 1.1.
