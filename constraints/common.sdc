@@ -167,7 +167,7 @@ if {$constraint_mode eq "shift"} {
 # =============================================================================
 
 # One compute period bounds every crossing, in both modes.
-set crossing_bound 941
+set crossing_bound 833
 
 # rst_n and presetn are asynchronous and each enters a two-flop synchronizer
 # in its own domain. The bound keeps the wire to the first stage short, and

@@ -3,7 +3,7 @@
 # =============================================================================
 
 set constraint_mode func
-set clk_period      941
+set clk_period      833
 set pclk_period     5000
 
 source [file join [file dirname [info script]] common.sdc]

@@ -149,6 +149,19 @@ $(FLOW_REPORTS)/4_place.done: $(FLOW_DIR)/4_place.odb $(FLOW_SCRIPTS)/place_repo
 place: $(FLOW_DIR)/4_place.odb
 place-report: $(FLOW_REPORTS)/4_place.done
 
+# Every setup endpoint under ENDPOINTS_BOUND ps at a stage, by unit and
+# register (make endpoints-4_place, endpoints-5_cts, endpoints-6_final)
+ENDPOINTS_BOUND ?= 108
+
+$(FLOW_REPORTS)/endpoints.%.csv: $(FLOW_DIR)/%.odb $(FLOW_SCRIPTS)/endpoints.tcl | $(FLOW_LOGS)
+	@$(call flow_stage,endpoints.tcl,endpoints.$*,ENDPOINTS_STAGE=$* ENDPOINTS_BOUND=$(ENDPOINTS_BOUND) ENDPOINTS_OUT=$@)
+
+.PHONY: endpoints-%
+endpoints-%: $(FLOW_REPORTS)/endpoints.%.csv scripts/endpoints_by_unit.py
+	@$(PYTHON) scripts/endpoints_by_unit.py $< --bound 0 > $(FLOW_REPORTS)/endpoints.$*.failing.txt
+	@$(PYTHON) scripts/endpoints_by_unit.py $< > $(FLOW_REPORTS)/endpoints.$*.txt
+	@head -n 20 $(FLOW_REPORTS)/endpoints.$*.failing.txt
+
 # =============================================================================
 # 5 Clock trees
 # =============================================================================

@@ -72,7 +72,7 @@ proc sdc_objects_text {tokens} {
   return "\[$command {[join $patterns]}\]"
 }
 
-# Sums such as 0.4 * 941 are written as the value they stand for.
+# Sums such as 0.4 * 833 are written as the value they stand for.
 proc sdc_word {value} {
   if {[sdc_is_objects $value]} {
     return [sdc_objects_text $value]

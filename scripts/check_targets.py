@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_targets.py    Hold-buffer and leakage goals of the layout
+# check_targets.py    Hold-buffer goals of the layout, and its leakage
 # =============================================================================
 """Judge the layout's own goals that the sign-off run does not report: hold
-buffers in all and on scan inputs (cell-growth report) and the leakage at the
-power corner (leakage report). A miss whose key stands in the pending list is
-reported as open, with its figure."""
+buffers in all and on scan inputs (cell-growth report). The leakage at the
+power corner (leakage report) is printed beside release 2.0's and is not a
+goal from release 2.1 on, since SLVT cells are allowed up to 35% of the cells;
+a missing or unparsed leakage report still fails. A miss whose key stands in
+the pending list is reported as open, with its figure."""
 
 import argparse
 import re
@@ -56,7 +58,8 @@ def main():
     parser.add_argument("--pending", help="pending list whose own keys mark a known miss")
     parser.add_argument("--max-hold-buffers", type=int, required=True)
     parser.add_argument("--max-scan-hold-buffers", type=int, required=True)
-    parser.add_argument("--max-leakage-mw", type=float, required=True)
+    parser.add_argument("--reference-leakage-mw", type=float, required=True,
+                        help="release 2.0's leakage by the same report, printed beside this one")
     args = parser.parse_args()
 
     try:
@@ -71,7 +74,6 @@ def main():
         ("hold_buffers", cells["hold_buffers"], args.max_hold_buffers, "hold buffers in the routed layout", "{:,.0f}"),
         ("hold_buffers_scan", cells["hold_buffers_scan"], args.max_scan_hold_buffers,
          "hold buffers on scan inputs", "{:,.0f}"),
-        ("leakage_mw", leakage["leakage_mw"], args.max_leakage_mw, "leakage at the power corner, mW", "{:.4f}"),
     ]
     failed = 0
     for key, figure, bound, label, style in goals:
@@ -83,6 +85,9 @@ def main():
         else:
             print(f"FAIL  {key}  {text}")
             failed += 1
+    change = leakage["leakage_mw"] - args.reference_leakage_mw
+    print(f"REPORT  leakage_mw  leakage at the power corner, mW: {leakage['leakage_mw']:.4f}, "
+          f"release 2.0 {args.reference_leakage_mw:.4f} ({change:+.4f}); not a goal")
     return 1 if failed else 0
 
 

@@ -337,13 +337,15 @@ hold-buffers: $(HOLD_DEF) $(HOLD_CHAINS)
 	  | tee $(CELLS_DIR)/hold_buffers_$(basename $(notdir $(HOLD_DEF))).txt
 
 # =============================================================================
-# Hold-buffer and leakage goals
+# Hold-buffer goals, and the leakage beside release 2.0's
 # =============================================================================
 
-# Goals of release 2.0 that the sign-off run does not report. The leakage bound
-# is that of the sign-off power report of release 1.0 (run r15).
+# Goals of releases 2.0 and 2.1 that the sign-off run does not report. Leakage
+# was a goal of release 2.0 (at most release 1.0's); release 2.1 allows SLVT
+# cells up to 35% of the cells, so its leakage is only printed beside that of
+# release 2.0 by the same report (1.2204 mW, run r21).
 TARGETS_DIR      = $(CHECKS_DIR)/targets
-TARGET_LIMITS   := --max-hold-buffers 5000 --max-scan-hold-buffers 500 --max-leakage-mw 1.2365
+TARGET_LIMITS   := --max-hold-buffers 5000 --max-scan-hold-buffers 500 --reference-leakage-mw 1.2204
 TARGETS_CHECK    = $(PYTHON) scripts/check_targets.py $(TARGET_LIMITS)
 TARGETS_NETLIST ?= $(FLOW_DIR)/6_final.v
 
@@ -358,13 +360,11 @@ check-targets: cell-growth
 	@$(call leakage_run,$(TARGETS_NETLIST),$(TARGETS_DIR)/leakage.rpt)
 	$(TARGETS_CHECK) --pending signoff/pending --cells $(CELLS_DIR)/cell_growth.txt --leakage $(TARGETS_DIR)/leakage.rpt
 
-# The cell-growth report of release 1.0 must fail on hold buffers, and the
-# routed netlist with every cell taken to SLVT on leakage, with no miss listed
-# as pending.
+# The cell-growth report of release 1.0 must fail on hold buffers with no miss
+# listed as pending, and a leakage report without its figure must fail.
 check-targets-bad: check-targets
 	@$(call expect_failure,$(TARGETS_CHECK) --cells $(CHECK_CASES)/bad_targets/cell_growth_release_1.0.txt \
 	  --leakage $(TARGETS_DIR)/leakage.rpt,$(TARGETS_DIR)/bad_hold.log,^FAIL  hold_buffers_scan )
-	sed -E 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(TARGETS_NETLIST) > $(TARGETS_DIR)/slvt.v
-	@$(call leakage_run,$(TARGETS_DIR)/slvt.v,$(TARGETS_DIR)/leakage_slvt.rpt)
+	grep -v '^FIGURE leakage_mw' $(TARGETS_DIR)/leakage.rpt > $(TARGETS_DIR)/leakage_empty.rpt || true
 	@$(call expect_failure,$(TARGETS_CHECK) --cells $(CELLS_DIR)/cell_growth.txt \
-	  --leakage $(TARGETS_DIR)/leakage_slvt.rpt,$(TARGETS_DIR)/bad_leakage.log,^FAIL  leakage_mw )
+	  --leakage $(TARGETS_DIR)/leakage_empty.rpt,$(TARGETS_DIR)/bad_leakage.log,^FAIL  .*no figure leakage_mw)

@@ -31,8 +31,8 @@ sdc  = ["constraints/shift.sdc"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.376]
-output_ns = [0.0, 0.376]
+input_ns  = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name      = "*"
@@ -134,18 +134,20 @@ built     = "$build/flow/views/redhead_rlm_fast.lib"
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
-# Goals of release 2.0
+# Goals of releases 2.0 and 2.1
 # ------------------------------------------------------------------------------
 
-# Release 1.0 gave 64.3 mW and 10,817 um2 (run r11). The hold-buffer and
-# leakage goals are judged by make check-targets.
+# Release 1.0 gave 64.3 mW and 10,817 um2 (run r11). Release 2.0 held cell area
+# to 10,300 um2; release 2.1 adds pipeline registers at 833 ps and may take up
+# to release 1.0's area. The hold-buffer goals are judged by make
+# check-targets.
 [[goal]]
 figure = "power_mw"
 max    = 52.0
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 10300
+max    = 10817
 
 # ------------------------------------------------------------------------------
 # Coverage
@@ -162,7 +164,7 @@ with one symbol to the walk."""
 module = "rlm_apb_bridge"
 text   = ["end else if (!ack_s) begin"]
 reason = """The acknowledge of the previous transfer is always low again when the next one reaches P_ISSUE.
-The request falls at the pclk edge that raises PREADY. Within four clk edges (3.8 ns at 941 ps) the request
+The request falls at the pclk edge that raises PREADY. Within four clk edges (3.3 ns at 833 ps) the request
 synchronizer drops and the acknowledge follows it, before the next pclk edge 5 ns later. The earliest following
 setup phase is in P_ISSUE two pclk edges after that, when ack_s already reads 0."""
 

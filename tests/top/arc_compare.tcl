@@ -41,8 +41,8 @@ if {$design eq "block"} {
 # Ports are timed from zero delay at the clock port, with no driver and no
 # uncertainty, as the models were written. The loads are those of the
 # functional constraints.
-set periods {clk 941 pclk 5000}
-create_clock -name clk  -period 941  [get_ports clk]
+set periods {clk 833 pclk 5000}
+create_clock -name clk  -period 833  [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]

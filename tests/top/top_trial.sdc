@@ -8,7 +8,7 @@
 # Clocks
 # =============================================================================
 
-create_clock -name clk  -period 941  [get_ports clk]
+create_clock -name clk  -period 833  [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_groups -asynchronous -group clk -group pclk
 
