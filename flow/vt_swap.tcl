@@ -19,6 +19,7 @@ set db     [ord::get_db]
 set setup_before [sta::worst_slack -scene slow -max]
 set floor  [expr {min($setup_before, 20.0) + 5.0}]
 set hold_floor [expr {min([sta::worst_slack -scene fast -min], 5.0)}]
+set setup_bound [expr {min($setup_before, 20.0) - 1.0}]
 
 proc output_slack {inst} {
   set worst 1e30
@@ -98,6 +99,18 @@ foreach threshold {300 200 150 110 80 60 45 35 25 15} {
     }
     set round [lmap entry $round {expr {[dict exists $undone [lindex $entry 0]] ? [continue] : $entry}}]
   }
+
+  # A swap also loads the net that drives it, which can slow a path through
+  # no swapped cell. A round that costs the worst path more than a
+  # picosecond goes back whole, and the later rounds would cost more.
+  if {[sta::worst_slack -scene slow -max] < $setup_bound} {
+    foreach entry $round {
+      [lindex $entry 0] swapMaster [lindex $entry 1]
+    }
+    puts [format "threshold %3d ps: round undone, setup WNS %.1f ps" $threshold \
+      [sta::worst_slack -scene slow -max]]
+    break
+  }
   lappend swapped {*}$round
   puts [format "threshold %3d ps: %5d swaps kept, setup WNS %.1f ps" $threshold [llength $round] \
     [sta::worst_slack -scene slow -max]]
@@ -138,9 +151,6 @@ foreach pin [limit_violators] {
 set swapped [dict values $by_name]
 puts "$undone swaps undone for slew or capacitance limits"
 
-# A swap changes the load on the nets at its inputs, so the worst path may
-# move by a fraction of a picosecond without passing through a swapped cell.
-set setup_bound [expr {min($setup_before, 20.0) - 1.0}]
 if {[sta::worst_slack -scene slow -max] < $setup_bound || [sta::worst_slack -scene fast -min] < $hold_floor} {
   error "threshold swaps left setup WNS [sta::worst_slack -scene slow -max] or hold WNS [sta::worst_slack -scene fast -min]"
 }
