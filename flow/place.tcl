@@ -44,6 +44,27 @@ repair_design -slew_margin 20 -cap_margin 10
 # -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
+# Channel B beside bank 2
+# Bank 2's pins face channel B, and the cells that the placer draws onto them
+# filled the 10 um bins along its east edge to 60.4% (release 2.0). Padding
+# the cells in that strip makes the legalizer spread them out of it, and
+# leaves the density elsewhere alone.
+set block [ord::get_db_block]
+set bank_box [[$block findInst {u_grid.bank[2].u_sram.u_ram}] getBBox]
+set strip_x1 [expr {[$bank_box xMax] + int(5.0 * [$block getDbUnitsPerMicron])}]
+set crowded {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= [$bank_box xMax] && $x < $strip_x1 && $y >= [$bank_box yMin] && $y < [$bank_box yMax]} {
+    lappend crowded [sta::find_instance [$inst getName]]
+  }
+}
+puts "padded beside bank 2: [llength $crowded] cells"
+set_placement_padding -instances $crowded -left 2 -right 2
+
 detailed_placement
 improve_placement -random_seed 1
 check_placement -verbose
