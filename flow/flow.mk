@@ -156,6 +156,7 @@ ENDPOINTS_BOUND ?= 108
 $(FLOW_REPORTS)/endpoints.%.csv: $(FLOW_DIR)/%.odb $(FLOW_SCRIPTS)/endpoints.tcl | $(FLOW_LOGS)
 	@$(call flow_stage,endpoints.tcl,endpoints.$*,ENDPOINTS_STAGE=$* ENDPOINTS_BOUND=$(ENDPOINTS_BOUND) ENDPOINTS_OUT=$@)
 
+.PRECIOUS: $(FLOW_REPORTS)/endpoints.%.csv
 .PHONY: endpoints-%
 endpoints-%: $(FLOW_REPORTS)/endpoints.%.csv scripts/endpoints_by_unit.py
 	@$(PYTHON) scripts/endpoints_by_unit.py $< --bound 0 > $(FLOW_REPORTS)/endpoints.$*.failing.txt
