@@ -285,3 +285,25 @@ tree just before the commit named, which holds the same files.
      - 10,120
      - release 2.0: SIGNOFF PASS with 30 checks and the record, own checks and 27 bad inputs pass, release run PASS,
        CI 11 of 11; see r22_release_2.0.rst
+   * - r23a
+     - d0180e7
+     - routed; sign-off timing, power and structure groups only
+     - +25.5 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - not recorded
+     - not run
+     - 10,231
+     - the release 2.0 source at 833 ps: 28 endpoints fail at placement (noise squarer, candidate product, D chain),
+       none after repair; 45.6 mW; see r23_source_2.0_at_833.rst
+   * - r23b
+     - 7b8554b
+     - routed, flow's own timing
+     - +13.1
+     - 0
+     - +8.7
+     - not recorded
+     - not run
+     - 10,277
+     - padding beside bank 2 takes the densest bin from 59.5% to 55.9%; a partial blockage gave 64.9% and was not
+       taken; see r23_source_2.0_at_833.rst
