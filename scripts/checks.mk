@@ -22,9 +22,9 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  the check passe
 
 .PHONY: checks checks-bad
 checks: check-latency check-depth check-vt-share check-xcheck check-clocks check-scan check-scan-routed \
-  check-scan-write check-scan-capture check-targets
+  check-scan-write check-scan-capture check-targets check-lef-pins
 checks-bad: check-latency-bad check-depth-bad check-vt-share-bad check-xcheck-bad check-clocks-bad check-scan-bad \
-  check-scan-routed-bad check-scan-write-bad check-scan-capture-bad check-targets-bad
+  check-scan-routed-bad check-scan-write-bad check-scan-capture-bad check-targets-bad check-lef-pins-bad
 
 # =============================================================================
 # Bank-to-lane latency in simulation
@@ -368,3 +368,40 @@ check-targets-bad: check-targets
 	grep -v '^FIGURE leakage_mw' $(TARGETS_DIR)/leakage.rpt > $(TARGETS_DIR)/leakage_empty.rpt || true
 	@$(call expect_failure,$(TARGETS_CHECK) --cells $(CELLS_DIR)/cell_growth.txt \
 	  --leakage $(TARGETS_DIR)/leakage_empty.rpt,$(TARGETS_DIR)/bad_leakage.log,^FAIL  .*no figure leakage_mw)
+
+# =============================================================================
+# Pins and supply shapes of the abstract
+# =============================================================================
+
+# Release 2.1 keeps the pins, supply shapes and obstructions of release 2.0
+# exactly. The reference list was written from release 2.0's abstract by
+# scripts/lef_pins.py.
+LEF_PINS_DIR       = $(CHECKS_DIR)/lef_pins
+LEF_PINS_REFERENCE := tests/lef/$(TOP)_2.0.pins
+LEF_PINS_LEF       ?= $(VIEW_DIR)/$(TOP).lef
+LEF_PINS_CHECK      = $(PYTHON) scripts/lef_pins.py --reference $(LEF_PINS_REFERENCE)
+LEF_PINS_SOURCE    ?= views/$(TOP).lef
+LEF_PINS_BAD_PIN   := fft_in_data[0]
+
+.PHONY: check-lef-pins check-lef-pins-bad
+check-lef-pins:
+	$(LEF_PINS_CHECK) $(LEF_PINS_LEF)
+
+# Bad copies of the committed abstract: one pin moved east by one grid step
+# (1 nm), the first M9 shape of VDD dropped, a statement the list does not
+# know, and no file at all.
+check-lef-pins-bad:
+	@mkdir -p $(LEF_PINS_DIR)
+	awk '$$1 == "PIN" && $$2 == "$(LEF_PINS_BAD_PIN)" {pin = 1} pin && $$1 == "RECT" {$$2 += 0.001; $$4 += 0.001} \
+	  $$1 == "END" && $$2 == "$(LEF_PINS_BAD_PIN)" {pin = 0} {print}' $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/moved.lef
+	awk '$$1 == "PIN" && $$2 == "VDD" {pin = 1} pin && $$1 == "LAYER" {m9 = ($$2 == "M9")} \
+	  pin && m9 && $$1 == "RECT" && !dropped {dropped = 1; next} $$1 == "END" && $$2 == "VDD" {pin = 0} {print}' \
+	  $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/dropped.lef
+	sed '/^  PIN VSS$$/a\    SHAPE ABUTMENT ;' $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/unknown.lef
+	@for copy in moved dropped unknown; do \
+	  if cmp -s $(LEF_PINS_SOURCE) $(LEF_PINS_DIR)/$$copy.lef; then echo "FAIL  the bad copy $$copy was not made"; exit 1; fi; \
+	done
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/moved.lef,$(LEF_PINS_DIR)/moved.log,^FAIL  lef_pins: missing +$(subst [,\[,$(subst ],\],$(LEF_PINS_BAD_PIN))) )
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/dropped.lef,$(LEF_PINS_DIR)/dropped.log,^FAIL  lef_pins: missing +VDD .* M9 )
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/unknown.lef,$(LEF_PINS_DIR)/unknown.log,^FAIL  lef_pins: .* unparsed: SHAPE ABUTMENT)
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/absent.lef,$(LEF_PINS_DIR)/absent.log,^FAIL  lef_pins: .*absent.lef does not exist)
