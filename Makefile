@@ -49,10 +49,34 @@ include tools/eco.mk
 # that sum changes, so stages rerun on content and never on file dates.
 STAMPS := $(BUILD)/stamps
 
+# The stamp recipe runs under make -n too ('+'), so that a dry run lists only
+# the stages that would rerun. A dry run must not mark a stage as done, so it
+# works on a copy of the stamps. Since nothing is built, an input written by
+# another stamped stage (OUTPUTS_name, its target first) counts as changed
+# when that stage would rerun, and so does an input not built yet.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+ifneq ($(DRY_RUN),)
+STAMPS := $(BUILD)/stamps.dry$(MAKELEVEL)
+$(shell rm -rf $(STAMPS); mkdir -p $(BUILD)/stamps; cp -pr $(BUILD)/stamps $(STAMPS))
+endif
+
+# $(call stamp_writers,name): stamped stages whose outputs the stage reads
+stamp_writers = $(foreach writer,$(patsubst OUTPUTS_%,%,$(filter OUTPUTS_%,$(.VARIABLES))), \
+  $(if $(filter $(OUTPUTS_$(writer)),$(INPUTS_$(1))),$(writer)))
+
+# $(call stamp_rerun,name): shell test that the stage would rerun
+stamp_rerun = { [ ! -e $(firstword $(OUTPUTS_$(1))) ] || [ $(STAMPS)/$(1).sha -nt $(firstword $(OUTPUTS_$(1))) ]; }
+
 $(STAMPS)/%.sha: FORCE
-	@mkdir -p $(@D)
-	@sum=$$( { echo '$(SETTINGS_$*)'; sha256sum $(INPUTS_$*); } | sha256sum | cut -c1-64 ); \
-	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; echo "inputs of $* changed"; fi
+	+@mkdir -p $(@D)
+	+@[ -n '$(strip $(INPUTS_$*))' ] || { echo "no inputs are named for the stamp $*"; exit 1; }; \
+	$(if $(DRY_RUN),for input in $(INPUTS_$*); do \
+	  [ -e $$input ] || { touch $@; echo "inputs of $* changed ($$input is not built yet)"; exit 0; }; done;) \
+	sum=$$( { echo '$(SETTINGS_$*)'; sha256sum $(INPUTS_$*); } | sha256sum | cut -c1-64 ); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; echo "inputs of $* changed"; \
+	$(if $(DRY_RUN),$(foreach writer,$(call stamp_writers,$*), \
+	  elif $(call stamp_rerun,$(writer)); then touch $@; echo "inputs of $* changed ($(writer) reruns)";)) \
+	fi
 
 .PRECIOUS: $(STAMPS)/%.sha
 .PHONY: FORCE

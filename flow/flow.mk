@@ -76,27 +76,68 @@ flow_pictures = echo "pictures  $(1)"; \
   $(OPENROAD) -exit -no_init -gui $(FLOW_SCRIPTS)/pictures.tcl > $(FLOW_LOGS)/$(1).pictures.log 2>&1 \
   || { tail -n 30 $(FLOW_LOGS)/$(1).pictures.log; exit 1; }
 
+# Inputs of the rules of a named change (eco_change.mk), which go by date
 FLOW_COMMON := $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/flow.mk $(SDC_FILES)
 
 $(FLOW_LOGS):
 	@mkdir -p $@ $(FLOW_REPORTS)
 
+# Every stage below depends on its content stamp (see the top Makefile). A
+# stage's inputs are the results of the stage before, its scripts and hooks;
+# its settings are the make variables that it reads. Each stage that runs
+# the router also sums the shared script and the constraints, which every
+# session reads.
+FLOW_SHARED := $(FLOW_SCRIPTS)/common.tcl $(SDC_FILES)
+FLOW_TOOL   := $(PNR_EXE) $(PLATFORM_DIR) $(TOP)
+
+# $(call flow_replace,file): the new text in file.new replaces file only
+# when it differs, and the file's date moves on either way.
+flow_replace = if cmp -s $(1).new $(1); then rm $(1).new; touch $(1); else mv $(1).new $(1); fi
+
 # =============================================================================
 # 1 Floorplan
 # =============================================================================
 
-$(FLOW_DIR)/1_0_plan.tcl: $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.py $(FLOW_SCRIPTS)/flow.mk | $(FLOW_LOGS)
+# The netlist is written by the synthesis stage of the top Makefile.
+OUTPUTS_synth := $(SYNTH_DIR)/synth.done $(SYNTH_NETLIST)
+
+INPUTS_1_0_plan   := $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.py
+SETTINGS_1_0_plan := $(PYTHON) $(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_CORRIDOR) $(FLOW_OUTLINE) $(FLOW_LEFS)
+OUTPUTS_1_0_plan  := $(FLOW_DIR)/1_0_plan.tcl
+
+$(STAMPS)/1_0_plan.sha: $(INPUTS_1_0_plan)
+$(FLOW_DIR)/1_0_plan.tcl: $(STAMPS)/1_0_plan.sha | $(FLOW_LOGS)
 	@$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --utilization $(FLOW_UTILIZATION) --aspect $(FLOW_ASPECT) --corridor $(FLOW_CORRIDOR) \
-	  --outline $(FLOW_OUTLINE) --out $@
+	  --outline $(FLOW_OUTLINE) --out $@.new
+	@$(call flow_replace,$@)
 
-$(FLOW_DIR)/1_1_floorplan.odb: $(FLOW_DIR)/1_0_plan.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) $(PNR_HOOK_FLOORPLAN)
+INPUTS_1_1_floorplan   := $(FLOW_DIR)/1_0_plan.tcl $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SHARED) \
+  $(PNR_HOOK_FLOORPLAN)
+SETTINGS_1_1_floorplan := $(FLOW_TOOL)
+OUTPUTS_1_1_floorplan  := $(FLOW_DIR)/1_1_floorplan.odb $(FLOW_DIR)/1_1_floorplan.def
+
+$(STAMPS)/1_1_floorplan.sha: $(INPUTS_1_1_floorplan)
+$(FLOW_DIR)/1_1_floorplan.odb: $(STAMPS)/1_1_floorplan.sha | $(FLOW_LOGS)
 	@$(call flow_stage,floorplan.tcl,1_1_floorplan)
 
-$(FLOW_DIR)/1_2_pins.tcl: $(FLOW_DIR)/1_1_floorplan.odb $(FLOW_SCRIPTS)/pins.py
-	@$(PYTHON) $(FLOW_SCRIPTS)/pins.py --def $(FLOW_DIR)/1_1_floorplan.def --out $@
+$(FLOW_DIR)/1_1_floorplan.def: $(FLOW_DIR)/1_1_floorplan.odb ;
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_2_pins.tcl $(FLOW_SCRIPTS)/io.tcl
+INPUTS_1_2_pins   := $(FLOW_DIR)/1_1_floorplan.def $(FLOW_SCRIPTS)/pins.py
+SETTINGS_1_2_pins := $(PYTHON)
+OUTPUTS_1_2_pins  := $(FLOW_DIR)/1_2_pins.tcl
+
+$(STAMPS)/1_2_pins.sha: $(INPUTS_1_2_pins)
+$(FLOW_DIR)/1_2_pins.tcl: $(STAMPS)/1_2_pins.sha
+	@$(PYTHON) $(FLOW_SCRIPTS)/pins.py --def $(FLOW_DIR)/1_1_floorplan.def --out $@.new
+	@$(call flow_replace,$@)
+
+INPUTS_1_floorplan   := $(FLOW_DIR)/1_1_floorplan.odb $(FLOW_DIR)/1_2_pins.tcl $(FLOW_SCRIPTS)/io.tcl $(FLOW_SHARED)
+SETTINGS_1_floorplan := $(FLOW_TOOL)
+OUTPUTS_1_floorplan  := $(FLOW_DIR)/1_floorplan.odb
+
+$(STAMPS)/1_floorplan.sha: $(INPUTS_1_floorplan)
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha
 	@$(call flow_stage,io.tcl,1_floorplan)
 
 .PHONY: floorplan
@@ -106,7 +147,13 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 # 2 Power grid
 # =============================================================================
 
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(PNR_HOOK_PDN)
+INPUTS_2_pdn   := $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_0_plan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SHARED) \
+  $(PNR_HOOK_PDN)
+SETTINGS_2_pdn := $(FLOW_TOOL)
+OUTPUTS_2_pdn  := $(FLOW_DIR)/2_pdn.odb
+
+$(STAMPS)/2_pdn.sha: $(INPUTS_2_pdn)
+$(FLOW_DIR)/2_pdn.odb: $(STAMPS)/2_pdn.sha
 	@$(call flow_stage,pdn.tcl,2_pdn)
 
 .PHONY: pdn
@@ -116,28 +163,58 @@ pdn: $(FLOW_DIR)/2_pdn.odb
 # 3 Scan flip-flops
 # =============================================================================
 
-$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_pdn.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(PNR_HOOK_SCAN)
+INPUTS_3_scan   := $(FLOW_DIR)/2_pdn.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SHARED) $(PNR_HOOK_SCAN)
+SETTINGS_3_scan := $(FLOW_TOOL)
+OUTPUTS_3_scan  := $(FLOW_DIR)/3_scan.odb
+
+$(STAMPS)/3_scan.sha: $(INPUTS_3_scan)
+$(FLOW_DIR)/3_scan.odb: $(STAMPS)/3_scan.sha
 	@$(call flow_stage,scan_swap.tcl,3_scan)
 
 # =============================================================================
 # 4 Placement
 # =============================================================================
 
-$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_scan.odb $(FLOW_SCRIPTS)/global_place.tcl \
-    $(FLOW_SCRIPTS)/guides.tcl $(PNR_HOOK_PLACE)
+INPUTS_4_1_global   := $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/1_0_plan.tcl $(FLOW_SCRIPTS)/global_place.tcl \
+  $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SHARED) $(PNR_HOOK_PLACE)
+SETTINGS_4_1_global := $(FLOW_TOOL) $(PLACE_DENSITY) $(PLACE_GUIDES)
+OUTPUTS_4_1_global  := $(FLOW_DIR)/4_1_global.odb $(FLOW_DIR)/4_1_global.def
+
+$(STAMPS)/4_1_global.sha: $(INPUTS_4_1_global)
+$(FLOW_DIR)/4_1_global.odb: $(STAMPS)/4_1_global.sha
 	@$(call flow_stage,global_place.tcl,4_1_global)
 
-$(FLOW_DIR)/4_2_stitched.odb: $(FLOW_DIR)/4_1_global.odb $(FLOW_SCRIPTS)/scan_stitch.tcl
+$(FLOW_DIR)/4_1_global.def: $(FLOW_DIR)/4_1_global.odb ;
+
+INPUTS_4_2_stitched   := $(FLOW_DIR)/4_1_global.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SHARED) $(PNR_HOOK_SCAN)
+SETTINGS_4_2_stitched := $(FLOW_TOOL)
+OUTPUTS_4_2_stitched  := $(FLOW_DIR)/4_2_stitched.odb $(PLACED_CHAINS)
+
+$(STAMPS)/4_2_stitched.sha: $(INPUTS_4_2_stitched)
+$(FLOW_DIR)/4_2_stitched.odb: $(STAMPS)/4_2_stitched.sha
 	@$(call flow_stage,scan_stitch.tcl,4_2_stitched)
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_stitched.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/spares.tcl
+$(PLACED_CHAINS): $(FLOW_DIR)/4_2_stitched.odb ;
+
+INPUTS_4_place   := $(FLOW_DIR)/4_2_stitched.odb $(FLOW_DIR)/1_0_plan.tcl $(FLOW_SCRIPTS)/place.tcl \
+  $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SHARED) $(PNR_HOOK_PLACE)
+SETTINGS_4_place := $(FLOW_TOOL) $(PLACE_DENSITY)
+OUTPUTS_4_place  := $(FLOW_DIR)/4_place.odb $(PLACED_DEF) $(PLACED_NETLIST) $(FLOW_DIR)/4_place.spares.txt
+
+$(STAMPS)/4_place.sha: $(INPUTS_4_place)
+$(FLOW_DIR)/4_place.odb: $(STAMPS)/4_place.sha
 	@$(call flow_stage,place.tcl,4_place)
 
-$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_CHAINS): $(FLOW_DIR)/4_place.odb
+$(PLACED_DEF) $(PLACED_NETLIST) $(FLOW_DIR)/4_place.spares.txt: $(FLOW_DIR)/4_place.odb ;
 
 # Density, congestion, grid drop, both modes and the pictures
-$(FLOW_REPORTS)/4_place.done: $(FLOW_DIR)/4_place.odb $(FLOW_SCRIPTS)/place_report.tcl \
-    $(FLOW_SCRIPTS)/ir_report.tcl $(FLOW_SCRIPTS)/timing_report.tcl $(FLOW_SCRIPTS)/pictures.tcl
+INPUTS_4_place.report   := $(FLOW_DIR)/4_place.odb $(PLACED_DEF) $(FLOW_DIR)/1_0_plan.tcl \
+  $(addprefix $(FLOW_SCRIPTS)/,place_report.tcl ir_report.tcl timing_report.tcl pictures.tcl) $(FLOW_SHARED)
+SETTINGS_4_place.report := $(FLOW_TOOL) $(OPENROAD)
+OUTPUTS_4_place.report  := $(FLOW_REPORTS)/4_place.done $(FLOW_REPORTS)/4_place.density.csv
+
+$(STAMPS)/4_place.report.sha: $(INPUTS_4_place.report)
+$(FLOW_REPORTS)/4_place.done: $(STAMPS)/4_place.report.sha
 	@$(call flow_stage,place_report.tcl,4_place.report)
 	@$(call flow_stage,ir_report.tcl,4_place.ir,REPORT_STAGE=4_place)
 	@$(call flow_timing,4_place,func,$(SDC_FUNC),0,placement)
@@ -145,15 +222,24 @@ $(FLOW_REPORTS)/4_place.done: $(FLOW_DIR)/4_place.odb $(FLOW_SCRIPTS)/place_repo
 	@$(call flow_pictures,4_place,0)
 	@touch $@
 
+$(FLOW_REPORTS)/4_place.density.csv: $(FLOW_REPORTS)/4_place.done ;
+
 .PHONY: place place-report
 place: $(FLOW_DIR)/4_place.odb
 place-report: $(FLOW_REPORTS)/4_place.done
 
 # Every setup endpoint under ENDPOINTS_BOUND ps at a stage, by unit and
 # register (make endpoints-4_place, endpoints-5_cts, endpoints-6_final)
-ENDPOINTS_BOUND ?= 108
+ENDPOINTS_BOUND  ?= 108
+ENDPOINTS_STAGES := 1_floorplan 2_pdn 3_scan 4_1_global 4_2_stitched 4_place 5_1_cts 5_2_scan_order 5_3_hold \
+  5_cts 6_1_groute 6_2_route 6_3_vt 6_final 7_1_eco_edit 7_eco
 
-$(FLOW_REPORTS)/endpoints.%.csv: $(FLOW_DIR)/%.odb $(FLOW_SCRIPTS)/endpoints.tcl | $(FLOW_LOGS)
+$(foreach stage,$(ENDPOINTS_STAGES), \
+  $(eval INPUTS_endpoints.$(stage) := $(FLOW_DIR)/$(stage).odb $(FLOW_SCRIPTS)/endpoints.tcl $(FLOW_SHARED)) \
+  $(eval SETTINGS_endpoints.$(stage) := $(FLOW_TOOL) $(ENDPOINTS_BOUND)) \
+  $(eval $(STAMPS)/endpoints.$(stage).sha: $(INPUTS_endpoints.$(stage))))
+
+$(FLOW_REPORTS)/endpoints.%.csv: $(STAMPS)/endpoints.%.sha | $(FLOW_LOGS)
 	@$(call flow_stage,endpoints.tcl,endpoints.$*,ENDPOINTS_STAGE=$* ENDPOINTS_BOUND=$(ENDPOINTS_BOUND) ENDPOINTS_OUT=$@)
 
 .PHONY: endpoints-%
@@ -166,23 +252,43 @@ endpoints-%: $(FLOW_REPORTS)/endpoints.%.csv scripts/endpoints_by_unit.py
 # 5 Clock trees
 # =============================================================================
 
-$(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(PNR_HOOK_CTS)
+INPUTS_5_1_cts   := $(FLOW_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SHARED) $(PNR_HOOK_CTS)
+SETTINGS_5_1_cts := $(FLOW_TOOL)
+OUTPUTS_5_1_cts  := $(FLOW_DIR)/5_1_cts.odb
+
+$(STAMPS)/5_1_cts.sha: $(INPUTS_5_1_cts)
+$(FLOW_DIR)/5_1_cts.odb: $(STAMPS)/5_1_cts.sha
 	@$(call flow_stage,cts.tcl,5_1_cts)
 
 # The chains are stitched again in clock-leaf order, which writes the chain
 # list of every later stage.
-$(FLOW_DIR)/5_2_scan_order.odb: $(FLOW_DIR)/5_1_cts.odb $(FLOW_SCRIPTS)/scan_order.tcl
+INPUTS_5_2_scan_order   := $(FLOW_DIR)/5_1_cts.odb $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SHARED)
+SETTINGS_5_2_scan_order := $(FLOW_TOOL)
+OUTPUTS_5_2_scan_order  := $(FLOW_DIR)/5_2_scan_order.odb $(ORDERED_CHAINS)
+
+$(STAMPS)/5_2_scan_order.sha: $(INPUTS_5_2_scan_order)
+$(FLOW_DIR)/5_2_scan_order.odb: $(STAMPS)/5_2_scan_order.sha
 	@$(call flow_stage,scan_order.tcl,5_2_scan_order)
 
-$(ORDERED_CHAINS): $(FLOW_DIR)/5_2_scan_order.odb
+$(ORDERED_CHAINS): $(FLOW_DIR)/5_2_scan_order.odb ;
 
-$(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/5_2_scan_order.odb $(FLOW_SCRIPTS)/hold.tcl
+INPUTS_5_3_hold   := $(FLOW_DIR)/5_2_scan_order.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SHARED)
+SETTINGS_5_3_hold := $(FLOW_TOOL)
+OUTPUTS_5_3_hold  := $(FLOW_DIR)/5_3_hold.odb
+
+$(STAMPS)/5_3_hold.sha: $(INPUTS_5_3_hold)
+$(FLOW_DIR)/5_3_hold.odb: $(STAMPS)/5_3_hold.sha
 	@$(call flow_stage,hold.tcl,5_3_hold)
 
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_3_hold.odb $(FLOW_SCRIPTS)/cts_shift.tcl
+INPUTS_5_cts   := $(FLOW_DIR)/5_3_hold.odb $(FLOW_SCRIPTS)/cts_shift.tcl $(FLOW_SHARED)
+SETTINGS_5_cts := $(FLOW_TOOL)
+OUTPUTS_5_cts  := $(FLOW_DIR)/5_cts.odb $(CTS_DEF)
+
+$(STAMPS)/5_cts.sha: $(INPUTS_5_cts)
+$(FLOW_DIR)/5_cts.odb: $(STAMPS)/5_cts.sha
 	@$(call flow_stage,cts_shift.tcl,5_cts)
 
-$(CTS_DEF): $(FLOW_DIR)/5_cts.odb
+$(CTS_DEF): $(FLOW_DIR)/5_cts.odb ;
 
 # $(call flow_sram_clocks,stage,parasitics)
 flow_sram_clocks = echo "clocks    $(1) SRAM"; \
@@ -190,7 +296,13 @@ flow_sram_clocks = echo "clocks    $(1) SRAM"; \
   $(call PNR_RUN,$(FLOW_SCRIPTS)/sram_clock_report.tcl,$(FLOW_LOGS)/$(1).sram_clocks.log) > /dev/null \
   || { tail -n 30 $(FLOW_LOGS)/$(1).sram_clocks.log; exit 1; }
 
-$(FLOW_REPORTS)/5_cts.done: $(FLOW_DIR)/5_cts.odb $(FLOW_SCRIPTS)/timing_report.tcl $(FLOW_SCRIPTS)/sram_clock_report.tcl
+INPUTS_5_cts.report   := $(FLOW_DIR)/5_cts.odb $(FLOW_SCRIPTS)/timing_report.tcl $(FLOW_SCRIPTS)/sram_clock_report.tcl \
+  $(FLOW_SHARED)
+SETTINGS_5_cts.report := $(FLOW_TOOL)
+OUTPUTS_5_cts.report  := $(FLOW_REPORTS)/5_cts.done
+
+$(STAMPS)/5_cts.report.sha: $(INPUTS_5_cts.report)
+$(FLOW_REPORTS)/5_cts.done: $(STAMPS)/5_cts.report.sha
 	@$(call flow_timing,5_cts,func,$(SDC_FUNC),1,placement)
 	@$(call flow_timing,5_cts,shift,$(SDC_SHIFT),1,placement)
 	@$(call flow_sram_clocks,5_cts,placement)
@@ -203,21 +315,46 @@ cts: $(FLOW_REPORTS)/5_cts.done
 # 6 Routing and finishing
 # =============================================================================
 
-$(FLOW_DIR)/6_1_groute.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(PNR_HOOK_ROUTE)
+INPUTS_6_1_groute   := $(FLOW_DIR)/5_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SHARED) $(PNR_HOOK_ROUTE)
+SETTINGS_6_1_groute := $(FLOW_TOOL)
+OUTPUTS_6_1_groute  := $(FLOW_DIR)/6_1_groute.odb
+
+$(STAMPS)/6_1_groute.sha: $(INPUTS_6_1_groute)
+$(FLOW_DIR)/6_1_groute.odb: $(STAMPS)/6_1_groute.sha
 	@$(call flow_stage,global_route.tcl,6_1_groute)
 
-$(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_groute.odb $(FLOW_SCRIPTS)/detail_route.tcl
+INPUTS_6_2_route   := $(FLOW_DIR)/6_1_groute.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SHARED) $(PNR_HOOK_ROUTE)
+SETTINGS_6_2_route := $(FLOW_TOOL)
+OUTPUTS_6_2_route  := $(FLOW_DIR)/6_2_route.odb
+
+$(STAMPS)/6_2_route.sha: $(INPUTS_6_2_route)
+$(FLOW_DIR)/6_2_route.odb: $(STAMPS)/6_2_route.sha
 	@$(call flow_stage,detail_route.tcl,6_2_route)
 
-$(FLOW_DIR)/6_3_vt.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_SCRIPTS)/vt_swap.tcl
+INPUTS_6_3_vt   := $(FLOW_DIR)/6_2_route.odb $(FLOW_SCRIPTS)/vt_swap.tcl $(FLOW_SHARED)
+SETTINGS_6_3_vt := $(FLOW_TOOL)
+OUTPUTS_6_3_vt  := $(FLOW_DIR)/6_3_vt.odb
+
+$(STAMPS)/6_3_vt.sha: $(INPUTS_6_3_vt)
+$(FLOW_DIR)/6_3_vt.odb: $(STAMPS)/6_3_vt.sha
 	@$(call flow_stage,vt_swap.tcl,6_3_vt)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_3_vt.odb $(FLOW_SCRIPTS)/finish.tcl $(PNR_HOOK_FINISH)
+INPUTS_6_final   := $(FLOW_DIR)/6_3_vt.odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SHARED) $(PNR_HOOK_FINISH)
+SETTINGS_6_final := $(FLOW_TOOL)
+OUTPUTS_6_final  := $(FLOW_DIR)/6_final.odb $(ROUTED_DEF) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
+
+$(STAMPS)/6_final.sha: $(INPUTS_6_final)
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final.sha
 	@$(call flow_stage,finish.tcl,6_final)
 
-$(ROUTED_DEF): $(FLOW_DIR)/6_final.odb
+$(ROUTED_DEF) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
 
-$(FINAL_GDS): $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/gds_merge.py
+INPUTS_6_final.gds   := $(ROUTED_DEF) $(FLOW_SCRIPTS)/gds_merge.py
+SETTINGS_6_final.gds := $(KLAYOUT) $(PLATFORM_DIR) $(FLOW_LEFS) $(GDS_LIBRARIES)
+OUTPUTS_6_final.gds  := $(FINAL_GDS)
+
+$(STAMPS)/6_final.gds.sha: $(INPUTS_6_final.gds)
+$(FINAL_GDS): $(STAMPS)/6_final.gds.sha
 	@echo "gds       6_final"
 	@$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/gds_merge.py -rd def_file=$(ROUTED_DEF) -rd out=$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -225,8 +362,14 @@ $(FINAL_GDS): $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/gds_merge.py
 	  -rd gds_files="$(GDS_LIBRARIES)" -rd allow_empty='fakeram*' \
 	  > $(FLOW_LOGS)/6_final.gds.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/6_final.gds.log; exit 1; }
 
-$(FLOW_REPORTS)/6_final.done: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/timing_report.tcl $(FLOW_SCRIPTS)/pictures.tcl \
-    $(FLOW_SCRIPTS)/sram_clock_report.tcl
+INPUTS_6_final.report   := $(FLOW_DIR)/6_final.odb $(ROUTED_DEF) \
+  $(addprefix $(FLOW_SCRIPTS)/,timing_report.tcl pictures.tcl sram_clock_report.tcl) $(FLOW_SHARED)
+SETTINGS_6_final.report := $(FLOW_TOOL) $(OPENROAD)
+OUTPUTS_6_final.report  := $(FLOW_REPORTS)/6_final.done $(FLOW_REPORTS)/6_final.func.timing.rpt \
+  $(FLOW_REPORTS)/6_final.shift.timing.rpt
+
+$(STAMPS)/6_final.report.sha: $(INPUTS_6_final.report)
+$(FLOW_REPORTS)/6_final.done: $(STAMPS)/6_final.report.sha
 	@$(call flow_timing,6_final,func,$(SDC_FUNC),1,extract)
 	@$(call flow_timing,6_final,shift,$(SDC_SHIFT),1,extract)
 	@$(call flow_sram_clocks,6_final,extract)
@@ -246,13 +389,33 @@ finish: $(FINAL_GDS) $(FLOW_REPORTS)/6_final.done
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
-$(FLOW_DIR)/7_1_eco_edit.odb: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/eco.tcl
+INPUTS_7_1_eco_edit   := $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SHARED) $(PNR_HOOK_FINISH) \
+  $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+SETTINGS_7_1_eco_edit := $(FLOW_TOOL) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+OUTPUTS_7_1_eco_edit  := $(FLOW_DIR)/7_1_eco_edit.odb $(FLOW_DIR)/7_1_eco_edit.def
+
+$(STAMPS)/7_1_eco_edit.sha: $(INPUTS_7_1_eco_edit)
+$(FLOW_DIR)/7_1_eco_edit.odb: $(STAMPS)/7_1_eco_edit.sha
 	@$(call flow_stage,eco.tcl,7_1_eco_edit,ECO_SPEF_SLOW='$(ECO_SPEF_SLOW)' ECO_SPEF_FAST='$(ECO_SPEF_FAST)')
 
-$(FLOW_DIR)/7_2_eco_nets.tcl: $(FLOW_DIR)/7_1_eco_edit.odb $(FLOW_SCRIPTS)/eco.py
-	@$(PYTHON) $(FLOW_SCRIPTS)/eco.py --before $(ROUTED_DEF) --after $(FLOW_DIR)/7_1_eco_edit.def --out $@
+$(FLOW_DIR)/7_1_eco_edit.def: $(FLOW_DIR)/7_1_eco_edit.odb ;
 
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_2_eco_nets.tcl $(FLOW_SCRIPTS)/eco_route.tcl
+INPUTS_7_2_eco_nets   := $(ROUTED_DEF) $(FLOW_DIR)/7_1_eco_edit.def $(FLOW_SCRIPTS)/eco.py
+SETTINGS_7_2_eco_nets := $(PYTHON)
+OUTPUTS_7_2_eco_nets  := $(FLOW_DIR)/7_2_eco_nets.tcl
+
+$(STAMPS)/7_2_eco_nets.sha: $(INPUTS_7_2_eco_nets)
+$(FLOW_DIR)/7_2_eco_nets.tcl: $(STAMPS)/7_2_eco_nets.sha
+	@$(PYTHON) $(FLOW_SCRIPTS)/eco.py --before $(ROUTED_DEF) --after $(FLOW_DIR)/7_1_eco_edit.def --out $@.new
+	@$(call flow_replace,$@)
+
+INPUTS_7_eco   := $(FLOW_DIR)/7_1_eco_edit.odb $(FLOW_DIR)/7_2_eco_nets.tcl $(FLOW_SCRIPTS)/eco_route.tcl \
+  $(FLOW_SHARED) $(PNR_HOOK_ROUTE)
+SETTINGS_7_eco := $(FLOW_TOOL)
+OUTPUTS_7_eco  := $(FLOW_DIR)/7_eco.odb
+
+$(STAMPS)/7_eco.sha: $(INPUTS_7_eco)
+$(FLOW_DIR)/7_eco.odb: $(STAMPS)/7_eco.sha
 	@$(call flow_stage,eco_route.tcl,7_eco)
 
 .PHONY: eco
@@ -316,16 +479,24 @@ view_sdc_read = { $(call view_sdc_run,$(1),$(2),$(3),$(4),$(5)) && grep '^pass  
 # Rules of one layout
 # -----------------------------------------------------------------------------
 
-# $(call view_rules,layout folder)
+# $(call view_rules,layout folder,stamp name)
 define view_rules
 
 # Layout as delivered
-$(1)/views/$(TOP).gds: $(1)/6_final.gds
+INPUTS_$(2).gds := $(1)/6_final.gds
+
+$(STAMPS)/$(2).gds.sha: $$(INPUTS_$(2).gds)
+$(1)/views/$(TOP).gds: $(STAMPS)/$(2).gds.sha
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(1)/6_final.gds $$@
 
 # Abstract and netlist
-$(1)/views/$(TOP).lef $(1)/views/$(TOP).v &: $(1)/6_final.odb $(FLOW_SCRIPTS)/views.tcl $(PNR_HOOK_VIEWS)
+INPUTS_$(2).abstract   := $(1)/6_final.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SHARED) $(PNR_HOOK_VIEWS)
+SETTINGS_$(2).abstract := $(FLOW_TOOL) $(VIEW_NOTE)
+OUTPUTS_$(2).abstract  := $(1)/views/$(TOP).lef $(1)/views/$(TOP).v
+
+$(STAMPS)/$(2).abstract.sha: $$(INPUTS_$(2).abstract)
+$(1)/views/$(TOP).lef $(1)/views/$(TOP).v &: $(STAMPS)/$(2).abstract.sha
 	@mkdir -p $(1)/views
 	@$$(call view_stage,$(1),views.tcl,views_abstract,VIEW=abstract VIEW_DIR='$(1)/views' FLOW_CORNERS=slow)
 	@$$(call view_note,# $$(VIEW_NOTE),$(1)/views/$(TOP).lef.raw,$(1)/views/$(TOP).lef)
@@ -333,12 +504,28 @@ $(1)/views/$(TOP).lef $(1)/views/$(TOP).v &: $(1)/6_final.odb $(FLOW_SCRIPTS)/vi
 # Timing models and parasitics. Each corner is timed in a session of its own,
 # from copies of the constraints without set_driving_cell, which would count
 # the port's driver into every arc.
-$(1)/view_constraints/func.sdc: $(SDC_FILES)
+INPUTS_$(2).constraints  := $(SDC_FILES)
+OUTPUTS_$(2).constraints := $(1)/view_constraints/func.sdc $(addprefix $(1)/view_constraints/,$(notdir $(SDC_FILES)))
+
+$(STAMPS)/$(2).constraints.sha: $$(INPUTS_$(2).constraints)
+$(1)/view_constraints/func.sdc: $(STAMPS)/$(2).constraints.sha
 	@mkdir -p $$(@D)
 	@for file in $(SDC_FILES); do grep -v 'set_driving_cell' $$$$file > $$(@D)/$$$$(basename $$$$file); done
 
-$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/6_final.odb $(1)/view_constraints/func.sdc \
-    $(FLOW_SCRIPTS)/views.tcl $(PNR_HOOK_VIEWS)
+$(filter-out $(1)/view_constraints/func.sdc,$(addprefix $(1)/view_constraints/,$(notdir $(SDC_FILES)))): \
+    $(1)/view_constraints/func.sdc ;
+
+INPUTS_$(2).model := $(1)/6_final.odb $(addprefix $(1)/view_constraints/,$(notdir $(SDC_FILES))) \
+  $(FLOW_SCRIPTS)/views.tcl $(FLOW_SHARED) $(PNR_HOOK_VIEWS)
+
+$(foreach corner,slow fast,
+INPUTS_$(2).$(corner)   := $$(INPUTS_$(2).model)
+SETTINGS_$(2).$(corner) := $(FLOW_TOOL) $(VIEW_NOTE)
+OUTPUTS_$(2).$(corner)  := $(1)/views/$(TOP)_$(corner).lib $(1)/views/$(TOP)_$(corner).spef
+$(STAMPS)/$(2).$(corner).sha: $$(INPUTS_$(2).model)
+)
+
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(STAMPS)/$(2).%.sha
 	@mkdir -p $(1)/views
 	@$$(call view_stage,$(1),views.tcl,views_$$*,VIEW=$$* VIEW_DIR='$(1)/views' FLOW_CORNERS=$$* \
 	  VIEW_SDC='$(1)/view_constraints/func.sdc')
@@ -346,27 +533,39 @@ $(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/6_final.odb $(1)/view_con
 	@$$(call view_arcs,$(1)/views/$(TOP)_$$*.lib)
 
 # The project's own timing of the layout, as the flow reports it after
-# routing. The flow's own layout waits for the finishing stage, which writes
-# the same reports.
-$(1)/reports/6_final.func.timing.rpt $(1)/reports/6_final.shift.timing.rpt: $(1)/reports/6_final.%.timing.rpt: \
-    $(1)/6_final.odb $(FLOW_SCRIPTS)/timing_report.tcl $(SDC_FILES) \
-    $(if $(filter $(FLOW_DIR),$(1)),| $(FLOW_REPORTS)/6_final.done)
-	@$$(call view_stage,$(1),timing_report.tcl,6_final.$$*,REPORT_STAGE=6_final REPORT_MODE=$$* \
-	  REPORT_SDC=constraints/$$*.sdc REPORT_TREE_BUILT=1 REPORT_PARASITICS=extract)
+# routing. The flow's own layout takes the reports of the finishing stage.
+ifeq ($(1),$(FLOW_DIR))
+$(FLOW_REPORTS)/6_final.func.timing.rpt $(FLOW_REPORTS)/6_final.shift.timing.rpt: $(FLOW_REPORTS)/6_final.done ;
+else
+INPUTS_$(2).timing   := $(1)/6_final.odb $(FLOW_SCRIPTS)/timing_report.tcl $(FLOW_SHARED)
+SETTINGS_$(2).timing := $(FLOW_TOOL)
+OUTPUTS_$(2).timing  := $(1)/reports/6_final.func.timing.rpt $(1)/reports/6_final.shift.timing.rpt
+
+$(STAMPS)/$(2).timing.sha: $$(INPUTS_$(2).timing)
+$(1)/reports/6_final.func.timing.rpt $(1)/reports/6_final.shift.timing.rpt &: $(STAMPS)/$(2).timing.sha
+	@$$(foreach mode,func shift,$$(call view_stage,$(1),timing_report.tcl,6_final.$$(mode),REPORT_STAGE=6_final \
+	  REPORT_MODE=$$(mode) REPORT_SDC=constraints/$$(mode).sdc REPORT_TREE_BUILT=1 REPORT_PARASITICS=extract);)
+endif
 
 # Stand-alone SDC. The mode files of constraints/ source common.sdc and the
 # sign-off helper, which the delivered SDC replaces.
-$(1)/views/func.sdc $(1)/views/shift.sdc: $(1)/views/%.sdc: constraints/%.sdc $(SDC_FILES) $(1)/6_final.odb \
-    $(1)/views/$(TOP).v $(1)/views/$(TOP)_slow.spef $(1)/views/$(TOP)_fast.spef \
-    $(1)/reports/6_final.%.timing.rpt $(FLOW_SCRIPTS)/view_sdc.tcl $(FLOW_SCRIPTS)/view_sdc_read.tcl
+$(foreach mode,func shift,
+INPUTS_$(2).$(mode)_sdc   := $(1)/6_final.odb $(1)/views/$(TOP).v $(1)/views/$(TOP)_slow.spef \
+  $(1)/views/$(TOP)_fast.spef $(1)/reports/6_final.$(mode).timing.rpt $(FLOW_SCRIPTS)/view_sdc.tcl \
+  $(FLOW_SCRIPTS)/view_sdc_read.tcl $(FLOW_SHARED)
+SETTINGS_$(2).$(mode)_sdc := $(FLOW_TOOL) $(STA) $(VIEW_SDC_TOLERANCE)
+$(STAMPS)/$(2).$(mode)_sdc.sha: $$(INPUTS_$(2).$(mode)_sdc)
+)
+
+$(1)/views/func.sdc $(1)/views/shift.sdc: $(1)/views/%.sdc: $(STAMPS)/$(2).%_sdc.sha
 	@rm -f $(1)/views/common.sdc
-	@$$(call view_stage,$(1),view_sdc.tcl,views_$$*_sdc,VIEW_MODE=$$* VIEW_DIR='$(1)/views' VIEW_SDC=$$<)
+	@$$(call view_stage,$(1),view_sdc.tcl,views_$$*_sdc,VIEW_MODE=$$* VIEW_DIR='$(1)/views' VIEW_SDC=constraints/$$*.sdc)
 	@$$(call view_sdc_read,$(1),$$*,slow,$$@,$(1)/logs/views_$$*_sdc.slow.log)
 	@$$(call view_sdc_read,$(1),$$*,fast,$$@,$(1)/logs/views_$$*_sdc.fast.log)
 
 endef
 
-$(foreach layout,$(VIEW_LAYOUTS),$(eval $(call view_rules,$(layout))))
+$(foreach layout,$(VIEW_LAYOUTS),$(eval $(call view_rules,$(layout),$(if $(filter $(FLOW_DIR),$(layout)),views,views.$(CHANGE)))))
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -420,13 +619,23 @@ doc_picture = echo "picture   $(notdir $@)"; mkdir -p $(PICTURE_DIR); \
   $(PICTURE_PYTHON) $(PICTURE_SCRIPT) $(1) $(PICTURE_LEFS) --out $@ $(2) > $(@:.png=.log) 2>&1 \
   || { tail -n 20 $(@:.png=.log); exit 1; }
 
-$(PICTURE_DIR)/layout.png: $(PLACED_DEF) $(PICTURE_SCRIPT)
+INPUTS_picture.layout   := $(PLACED_DEF) $(PICTURE_SCRIPT)
+INPUTS_picture.routed   := $(ROUTED_DEF) $(PICTURE_SCRIPT) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+INPUTS_picture.density  := $(PLACED_DEF) $(FLOW_REPORTS)/4_place.density.csv $(PICTURE_SCRIPT)
+SETTINGS_picture.layout  = $(PICTURE_PYTHON) $(PICTURE_LEFS)
+SETTINGS_picture.routed  = $(PICTURE_PYTHON) $(PICTURE_LEFS)
+SETTINGS_picture.density = $(PICTURE_PYTHON) $(PICTURE_LEFS)
+
+$(STAMPS)/picture.layout.sha: $(INPUTS_picture.layout)
+$(PICTURE_DIR)/layout.png: $(STAMPS)/picture.layout.sha
 	@$(call doc_picture,units,--def $(PLACED_DEF) --report $(PICTURE_DIR)/layout.units.rpt)
 
-$(PICTURE_DIR)/layout_routed.png: $(ROUTED_DEF) $(PICTURE_SCRIPT)
+$(STAMPS)/picture.routed.sha: $(INPUTS_picture.routed)
+$(PICTURE_DIR)/layout_routed.png: $(STAMPS)/picture.routed.sha
 	@$(call doc_picture,routed,--def $(ROUTED_DEF) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
 
-$(PICTURE_DIR)/layout_density.png: $(PLACED_DEF) $(FLOW_REPORTS)/4_place.done $(PICTURE_SCRIPT)
+$(STAMPS)/picture.density.sha: $(INPUTS_picture.density)
+$(PICTURE_DIR)/layout_density.png: $(STAMPS)/picture.density.sha
 	@$(call doc_picture,density,--def $(PLACED_DEF) --density $(FLOW_REPORTS)/4_place.density.csv)
 
 .PHONY: pictures doc-pictures

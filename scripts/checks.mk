@@ -22,9 +22,9 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  the check passe
 
 .PHONY: checks checks-bad
 checks: check-latency check-depth check-vt-share check-xcheck check-clocks check-scan check-scan-routed \
-  check-scan-write check-scan-capture check-targets check-lef-pins
+  check-scan-write check-scan-capture check-targets check-lef-pins check-stage-stamps
 checks-bad: check-latency-bad check-depth-bad check-vt-share-bad check-xcheck-bad check-clocks-bad check-scan-bad \
-  check-scan-routed-bad check-scan-write-bad check-scan-capture-bad check-targets-bad check-lef-pins-bad
+  check-scan-routed-bad check-scan-write-bad check-scan-capture-bad check-targets-bad check-lef-pins-bad check-stage-stamps-bad
 
 # =============================================================================
 # Bank-to-lane latency in simulation
@@ -405,3 +405,37 @@ check-lef-pins-bad:
 	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/dropped.lef,$(LEF_PINS_DIR)/dropped.log,^FAIL  lef_pins: missing +VDD .* M9 )
 	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/unknown.lef,$(LEF_PINS_DIR)/unknown.log,^FAIL  lef_pins: .* unparsed: SHAPE ABUTMENT)
 	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/absent.lef,$(LEF_PINS_DIR)/absent.log,^FAIL  lef_pins: .*absent.lef does not exist)
+
+# =============================================================================
+# Layout stages rerun on content
+# =============================================================================
+
+# A scratch copy of the project holds a copy of a routed layout, taken as
+# built by make -t. Dry runs then must rerun nothing after every flow script
+# and constraint file is touched, and exactly the stages from the clock tree
+# on after a comment is added to the clock-tree script. The bad copy puts the
+# hold stage back on file dates.
+STAGE_STAMPS_DIR      = $(abspath $(CHECKS_DIR)/stage_stamps)
+STAGE_STAMPS_LAYOUT  ?= $(FLOW_DIR)
+STAGE_STAMPS_NETLIST ?= $(SYNTH_NETLIST)
+STAGE_STAMPS_GOALS   := place-report cts finish views eco pictures
+STAGE_STAMPS_CHANGE  := flow/cts.tcl
+STAGE_STAMPS_RERUN   := 5_1_cts 5_2_scan_order 5_3_hold 5_cts 5_cts.report 6_1_groute 6_2_route 6_3_vt 6_final \
+  6_final.gds 6_final.report views.gds views.abstract views.slow views.fast views.func_sdc views.shift_sdc \
+  7_1_eco_edit 7_2_eco_nets 7_eco picture.routed
+
+# $(call stage_stamps_run,folder,sed script)
+stage_stamps_run = $(PYTHON) scripts/check_stage_stamps.py --source $(CURDIR) --layout $(STAGE_STAMPS_LAYOUT) \
+  --netlist $(STAGE_STAMPS_NETLIST) --out $(1) --goals '$(STAGE_STAMPS_GOALS)' --change $(STAGE_STAMPS_CHANGE) \
+  --expect '$(STAGE_STAMPS_RERUN)' $(if $(2),--edit "$$(grep -v '^#' $(2))")
+
+.PHONY: check-stage-stamps check-stage-stamps-bad
+check-stage-stamps:
+	@$(call stage_stamps_run,$(STAGE_STAMPS_DIR)/good)
+	@rm -rf $(STAGE_STAMPS_DIR)/good/project
+
+check-stage-stamps-bad:
+	@mkdir -p $(STAGE_STAMPS_DIR)
+	@$(call expect_failure,$(call stage_stamps_run,$(STAGE_STAMPS_DIR)/bad,tests/stage_stamps/hold_by_date.sed), \
+	  $(STAGE_STAMPS_DIR)/bad.log,^FAIL  stage_stamps: touching the flow scripts reruns .*5_3_hold)
+	@rm -rf $(STAGE_STAMPS_DIR)/bad/project
