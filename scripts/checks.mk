@@ -30,19 +30,26 @@ checks-bad: check-latency-bad check-depth-bad check-vt-share-bad check-xcheck-ba
 # Bank-to-lane latency in simulation
 # =============================================================================
 
-# The monitor binds into the block and pairs every bank address register
-# load of a read with the lane input register load that it feeds. The bad
-# run simulates in its own copy, so its log path must be absolute.
+# The monitors bind into the block. One pairs every bank address register
+# load of a read with the lane input register load that it feeds. The other
+# follows each captured span from the edge that samples its last beat at the
+# FFT input to the bank address load of the grid row that holds that beat
+# (the write latency D). The bad runs simulate in their own copy, so their log
+# paths must be absolute.
 LATENCY_DIR     = $(abspath $(CHECKS_DIR)/latency)
 LATENCY_MONITOR := tb/monitor/rlm_latency_monitor.sv
 
-# $(call latency_run,log)
-latency_run = $(call SIM_FOURSTATE,+test=workload) > $(1) 2>&1 || true; \
-  grep -E '^(NOTE  latency|ERROR latency|FIGURE bank_to_lane_cycles|LATENCY PASS|BENCH )' $(1) | head -n 20; \
+# $(call latency_run,log,plusargs)
+latency_run = $(call SIM_FOURSTATE,+test=workload $(2)) > $(1) 2>&1 || true; \
+  grep -E '^(NOTE  (write )?latency|ERROR (write )?latency|FIGURE (bank_to_lane|write_latency_d)_cycles|(WRITE )?LATENCY PASS|BENCH )' \
+    $(1) | head -n 30; \
   grep -q '^FIGURE bank_to_lane_cycles 4$$' $(1) && grep -q '^LATENCY PASS' $(1) && ! grep -q '^BENCH FAIL latency' $(1) \
     || { echo "FAIL  bank-to-lane latency ($(1))"; exit 1; }; \
+  grep -q '^FIGURE write_latency_d_cycles 9$$' $(1) && grep -q '^WRITE LATENCY PASS' $(1) \
+    && ! grep -q '^BENCH FAIL write latency' $(1) || { echo "FAIL  estimator write latency D ($(1))"; exit 1; }; \
   grep -Eq '^BENCH (PASS|FAIL workload: [0-9]+ errors)$$' $(1) || { echo "FAIL  the workload run did not finish"; exit 1; }; \
-  echo "PASS  every lane input load follows its bank address load by 4 cycles"
+  echo "PASS  every lane input load follows its bank address load by 4 cycles"; \
+  echo "PASS  every span's last row is written 9 cycles after its last beat"
 
 .PHONY: check-latency check-latency-bad
 check-latency: BENCH_FILES += $(LATENCY_MONITOR)
@@ -50,12 +57,16 @@ check-latency:
 	@mkdir -p $(LATENCY_DIR)
 	@$(call latency_run,$(LATENCY_DIR)/workload.log)
 
+# A grid with one more register before the lanes, and a run whose measured D
+# is one cycle late
 check-latency-bad: BENCH_FILES += $(LATENCY_MONITOR)
 check-latency-bad:
 	@$(call check_tree,$(LATENCY_DIR)/bad)
 	@sed -i -f $(CHECK_CASES)/bad_latency/rlm_grid.sed $(LATENCY_DIR)/bad/rtl/rlm_grid.sv
 	@if cmp -s rtl/rlm_grid.sv $(LATENCY_DIR)/bad/rtl/rlm_grid.sv; then echo "FAIL  the bad grid was not made"; exit 1; fi
 	@$(call expect_failure,( cd $(LATENCY_DIR)/bad && $(call latency_run,$(LATENCY_DIR)/bad/workload.log) ),$(LATENCY_DIR)/bad.log,^FIGURE bank_to_lane_cycles [0-35-9]$$)
+	@$(call expect_failure,( $(call latency_run,$(LATENCY_DIR)/late_write.log,+write_latency_skew=1) ),$(LATENCY_DIR)/late_write.judge.log,^FIGURE write_latency_d_cycles 10$$)
+	@grep -E '^(FAIL  estimator write latency D|ERROR write latency)' $(LATENCY_DIR)/late_write.judge.log | head -n 2
 
 # =============================================================================
 # Bank-to-lane register depth of the synthesized netlist

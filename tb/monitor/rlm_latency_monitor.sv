@@ -1,5 +1,5 @@
 // =============================================================================
-// rlm_latency_monitor.sv    Bank address to lane input load latency
+// rlm_latency_monitor.sv    Bank-to-lane and estimator write latencies
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -124,4 +124,154 @@ bind redhead_rlm rlm_latency_monitor u_latency_monitor (
   .clk     (clk),
   .rst     (rst),
   .scan_en (scan_en)
+);
+
+// =============================================================================
+// Estimator write latency D
+// =============================================================================
+
+module rlm_write_latency_monitor #(
+  parameter int LATENCY = 9
+) (
+  input logic                clk,
+  input logic                rst,
+  input logic                scan_en,
+  input logic                fft_in_valid,
+  input logic                fft_in_sos,
+  input logic [3:0]          fft_in_symbol,
+  input logic [6:0]          fft_in_slot,
+  input logic [2:0]          fft_in_carrier,
+  input logic                cap_valid,
+  input rlm_pkg::cap_desc_t  cap_desc,
+  input logic                cap_missed
+);
+
+  longint cycle = 0;
+
+  always @(negedge clk)
+    cycle++;
+
+  // A plusarg adds cycles to every measured D, so that the check can be seen
+  // to refuse a late write.
+  int skew = 0;
+
+  initial
+    void'($value$plusargs("write_latency_skew=%d", skew));
+
+  typedef struct {
+    bit       snapshot;
+    int       row;
+    longint   last_beat;
+  } span_t;
+
+  bit     counting  = 0;
+  span_t  current;
+  int     beat;
+  int     last;
+  span_t  pending[$];
+  longint spans      = 0;
+  longint missed     = 0;
+  longint pairs      = 0;
+  longint mismatches = 0;
+  longint largest    = 0;
+  int     reported   = 0;
+
+  function automatic bit running();
+    return rst === 1'b0 && scan_en === 1'b0;
+  endfunction
+
+  function automatic void complain(input string text);
+    if (reported < 10)
+      $display("ERROR write latency t=%0.3f ns: %0s", $realtime, text);
+    reported++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Captured spans at the FFT input
+  // ---------------------------------------------------------------------------
+  // The head capture takes the first start-of-symbol beat of its occasion.
+  // Beats count in valid beats from that beat, and the span ends at beat
+  // 3 (rb_start + n_rb) - 1, whose subcarriers close row 12 n_rb / 8 - 1.
+  always @(posedge clk) begin
+    if (!running()) begin
+      counting = 0;
+    end else begin
+      if (counting && cap_missed === 1'b1) begin
+        counting = 0;
+        missed++;
+      end
+      if (!counting && fft_in_valid === 1'b1 && fft_in_sos === 1'b1 && cap_valid === 1'b1 &&
+          fft_in_carrier === cap_desc.carrier && fft_in_slot === cap_desc.slot &&
+          fft_in_symbol === cap_desc.symbol) begin
+        counting         = 1;
+        beat             = -1;
+        last             = 3 * (int'(cap_desc.rb_start) + int'(cap_desc.n_rb)) - 1;
+        current.snapshot = cap_desc.snapshot;
+        current.row      = 12 * int'(cap_desc.n_rb) / 8 - 1;
+        spans++;
+      end
+      if (counting && fft_in_valid === 1'b1) begin
+        beat++;
+        if (beat == last) begin
+          current.last_beat = cycle;
+          pending.push_back(current);
+          counting = 0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grid writes
+  // ---------------------------------------------------------------------------
+  // All eight banks load the row's address in one cycle, so bank 0 stands for
+  // them.
+  always @(posedge u_grid.bank[0].address_clk) begin
+    longint latency;
+    if (running() && u_grid.gw_valid === 1'b1 && pending.size() != 0 &&
+        u_grid.gw_snapshot === pending[0].snapshot && int'(u_grid.gw_row) == pending[0].row) begin
+      latency = cycle - pending[0].last_beat + skew;
+      void'(pending.pop_front());
+      pairs++;
+      if (latency > largest)
+        largest = latency;
+      if (latency != LATENCY) begin
+        mismatches++;
+        complain($sformatf("row %0d written %0d cycles after the last beat of its span", u_grid.gw_row, latency));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result
+  // ---------------------------------------------------------------------------
+  final begin
+    foreach (pending[i])
+      complain($sformatf("row %0d of snapshot %0d never written after its last beat in cycle %0d",
+                         pending[i].row, pending[i].snapshot, pending[i].last_beat));
+    $display("NOTE  write latency: %0d spans started, %0d missed, %0d last rows written", spans, missed, pairs);
+    $display("FIGURE write_latency_d_cycles %0d", largest);
+    if (pairs == 0)
+      $display("BENCH FAIL write latency: no captured span reached the grid");
+    else if (mismatches != 0 || pending.size() != 0)
+      $display("BENCH FAIL write latency: %0d spans not %0d cycles, %0d never written", mismatches, LATENCY,
+               pending.size());
+    else
+      $display("WRITE LATENCY PASS %0d spans, all %0d cycles", pairs, LATENCY);
+  end
+
+endmodule
+
+bind redhead_rlm rlm_write_latency_monitor u_write_latency_monitor (
+  .clk            (clk),
+  .rst            (rst),
+  .scan_en        (scan_en),
+  .fft_in_valid   (fft_in_valid),
+  .fft_in_sos     (fft_in_sos),
+  .fft_in_symbol  (fft_in_symbol),
+  .fft_in_slot    (fft_in_slot),
+  .fft_in_carrier (fft_in_carrier),
+  .cap_valid      (cap_valid),
+  .cap_desc       (cap_desc),
+  .cap_missed     (cap_missed)
 );
