@@ -22,27 +22,34 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  the check passe
 
 .PHONY: checks checks-bad
 checks: check-latency check-depth check-vt-share check-xcheck check-clocks check-scan check-scan-routed \
-  check-scan-write check-scan-capture check-targets
+  check-scan-write check-scan-capture check-targets check-lef-pins check-stage-stamps
 checks-bad: check-latency-bad check-depth-bad check-vt-share-bad check-xcheck-bad check-clocks-bad check-scan-bad \
-  check-scan-routed-bad check-scan-write-bad check-scan-capture-bad check-targets-bad
+  check-scan-routed-bad check-scan-write-bad check-scan-capture-bad check-targets-bad check-lef-pins-bad check-stage-stamps-bad
 
 # =============================================================================
 # Bank-to-lane latency in simulation
 # =============================================================================
 
-# The monitor binds into the block and pairs every bank address register
-# load of a read with the lane input register load that it feeds. The bad
-# run simulates in its own copy, so its log path must be absolute.
+# The monitors bind into the block. One pairs every bank address register
+# load of a read with the lane input register load that it feeds. The other
+# follows each captured span from the edge that samples its last beat at the
+# FFT input to the bank address load of the grid row that holds that beat
+# (the write latency D). The bad runs simulate in their own copy, so their log
+# paths must be absolute.
 LATENCY_DIR     = $(abspath $(CHECKS_DIR)/latency)
 LATENCY_MONITOR := tb/monitor/rlm_latency_monitor.sv
 
-# $(call latency_run,log)
-latency_run = $(call SIM_FOURSTATE,+test=workload) > $(1) 2>&1 || true; \
-  grep -E '^(NOTE  latency|ERROR latency|FIGURE bank_to_lane_cycles|LATENCY PASS|BENCH )' $(1) | head -n 20; \
+# $(call latency_run,log,plusargs)
+latency_run = $(call SIM_FOURSTATE,+test=workload $(2)) > $(1) 2>&1 || true; \
+  grep -E '^(NOTE  (write )?latency|ERROR (write )?latency|FIGURE (bank_to_lane|write_latency_d)_cycles|(WRITE )?LATENCY PASS|BENCH )' \
+    $(1) | head -n 30; \
   grep -q '^FIGURE bank_to_lane_cycles 4$$' $(1) && grep -q '^LATENCY PASS' $(1) && ! grep -q '^BENCH FAIL latency' $(1) \
     || { echo "FAIL  bank-to-lane latency ($(1))"; exit 1; }; \
+  grep -q '^FIGURE write_latency_d_cycles 9$$' $(1) && grep -q '^WRITE LATENCY PASS' $(1) \
+    && ! grep -q '^BENCH FAIL write latency' $(1) || { echo "FAIL  estimator write latency D ($(1))"; exit 1; }; \
   grep -Eq '^BENCH (PASS|FAIL workload: [0-9]+ errors)$$' $(1) || { echo "FAIL  the workload run did not finish"; exit 1; }; \
-  echo "PASS  every lane input load follows its bank address load by 4 cycles"
+  echo "PASS  every lane input load follows its bank address load by 4 cycles"; \
+  echo "PASS  every span's last row is written 9 cycles after its last beat"
 
 .PHONY: check-latency check-latency-bad
 check-latency: BENCH_FILES += $(LATENCY_MONITOR)
@@ -50,12 +57,16 @@ check-latency:
 	@mkdir -p $(LATENCY_DIR)
 	@$(call latency_run,$(LATENCY_DIR)/workload.log)
 
+# A grid with one more register before the lanes, and a run whose measured D
+# is one cycle late
 check-latency-bad: BENCH_FILES += $(LATENCY_MONITOR)
 check-latency-bad:
 	@$(call check_tree,$(LATENCY_DIR)/bad)
 	@sed -i -f $(CHECK_CASES)/bad_latency/rlm_grid.sed $(LATENCY_DIR)/bad/rtl/rlm_grid.sv
 	@if cmp -s rtl/rlm_grid.sv $(LATENCY_DIR)/bad/rtl/rlm_grid.sv; then echo "FAIL  the bad grid was not made"; exit 1; fi
 	@$(call expect_failure,( cd $(LATENCY_DIR)/bad && $(call latency_run,$(LATENCY_DIR)/bad/workload.log) ),$(LATENCY_DIR)/bad.log,^FIGURE bank_to_lane_cycles [0-35-9]$$)
+	@$(call expect_failure,( $(call latency_run,$(LATENCY_DIR)/late_write.log,+write_latency_skew=1) ),$(LATENCY_DIR)/late_write.judge.log,^FIGURE write_latency_d_cycles 10$$)
+	@grep -E '^(FAIL  estimator write latency D|ERROR write latency)' $(LATENCY_DIR)/late_write.judge.log | head -n 2
 
 # =============================================================================
 # Bank-to-lane register depth of the synthesized netlist
@@ -368,3 +379,74 @@ check-targets-bad: check-targets
 	grep -v '^FIGURE leakage_mw' $(TARGETS_DIR)/leakage.rpt > $(TARGETS_DIR)/leakage_empty.rpt || true
 	@$(call expect_failure,$(TARGETS_CHECK) --cells $(CELLS_DIR)/cell_growth.txt \
 	  --leakage $(TARGETS_DIR)/leakage_empty.rpt,$(TARGETS_DIR)/bad_leakage.log,^FAIL  .*no figure leakage_mw)
+
+# =============================================================================
+# Pins and supply shapes of the abstract
+# =============================================================================
+
+# Release 2.1 keeps the pins, supply shapes and obstructions of release 2.0
+# exactly. The reference list was written from release 2.0's abstract by
+# scripts/lef_pins.py.
+LEF_PINS_DIR       = $(CHECKS_DIR)/lef_pins
+LEF_PINS_REFERENCE := tests/lef/$(TOP)_2.0.pins
+LEF_PINS_LEF       ?= $(VIEW_DIR)/$(TOP).lef
+LEF_PINS_CHECK      = $(PYTHON) scripts/lef_pins.py --reference $(LEF_PINS_REFERENCE)
+LEF_PINS_SOURCE    ?= views/$(TOP).lef
+LEF_PINS_BAD_PIN   := fft_in_data[0]
+
+.PHONY: check-lef-pins check-lef-pins-bad
+check-lef-pins:
+	$(LEF_PINS_CHECK) $(LEF_PINS_LEF)
+
+# Bad copies of the committed abstract: one pin moved east by one grid step
+# (1 nm), the first M9 shape of VDD dropped, a statement the list does not
+# know, and no file at all.
+check-lef-pins-bad:
+	@mkdir -p $(LEF_PINS_DIR)
+	awk '$$1 == "PIN" && $$2 == "$(LEF_PINS_BAD_PIN)" {pin = 1} pin && $$1 == "RECT" {$$2 += 0.001; $$4 += 0.001} \
+	  $$1 == "END" && $$2 == "$(LEF_PINS_BAD_PIN)" {pin = 0} {print}' $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/moved.lef
+	awk '$$1 == "PIN" && $$2 == "VDD" {pin = 1} pin && $$1 == "LAYER" {m9 = ($$2 == "M9")} \
+	  pin && m9 && $$1 == "RECT" && !dropped {dropped = 1; next} $$1 == "END" && $$2 == "VDD" {pin = 0} {print}' \
+	  $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/dropped.lef
+	sed '/^  PIN VSS$$/a\    SHAPE ABUTMENT ;' $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/unknown.lef
+	@for copy in moved dropped unknown; do \
+	  if cmp -s $(LEF_PINS_SOURCE) $(LEF_PINS_DIR)/$$copy.lef; then echo "FAIL  the bad copy $$copy was not made"; exit 1; fi; \
+	done
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/moved.lef,$(LEF_PINS_DIR)/moved.log,^FAIL  lef_pins: missing +$(subst [,\[,$(subst ],\],$(LEF_PINS_BAD_PIN))) )
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/dropped.lef,$(LEF_PINS_DIR)/dropped.log,^FAIL  lef_pins: missing +VDD .* M9 )
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/unknown.lef,$(LEF_PINS_DIR)/unknown.log,^FAIL  lef_pins: .* unparsed: SHAPE ABUTMENT)
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/absent.lef,$(LEF_PINS_DIR)/absent.log,^FAIL  lef_pins: .*absent.lef does not exist)
+
+# =============================================================================
+# Layout stages rerun on content
+# =============================================================================
+
+# A scratch copy of the project holds a copy of a routed layout, taken as
+# built by make -t. Dry runs then must rerun nothing after every flow script
+# and constraint file is touched, and exactly the stages from the clock tree
+# on after a comment is added to the clock-tree script. The bad copy puts the
+# hold stage back on file dates.
+STAGE_STAMPS_DIR      = $(abspath $(CHECKS_DIR)/stage_stamps)
+STAGE_STAMPS_LAYOUT  ?= $(FLOW_DIR)
+STAGE_STAMPS_NETLIST ?= $(SYNTH_NETLIST)
+STAGE_STAMPS_GOALS   := place-report cts finish views eco pictures
+STAGE_STAMPS_CHANGE  := flow/cts.tcl
+STAGE_STAMPS_RERUN   := 5_1_cts 5_2_scan_order 5_3_hold 5_cts 5_cts.report 6_1_groute 6_2_route 6_3_vt 6_final \
+  6_final.gds 6_final.report views.gds views.abstract views.slow views.fast views.func_sdc views.shift_sdc \
+  7_1_eco_edit 7_2_eco_nets 7_eco picture.routed
+
+# $(call stage_stamps_run,folder,sed script)
+stage_stamps_run = $(PYTHON) scripts/check_stage_stamps.py --source $(CURDIR) --layout $(STAGE_STAMPS_LAYOUT) \
+  --netlist $(STAGE_STAMPS_NETLIST) --out $(1) --goals '$(STAGE_STAMPS_GOALS)' --change $(STAGE_STAMPS_CHANGE) \
+  --expect '$(STAGE_STAMPS_RERUN)' $(if $(2),--edit "$$(grep -v '^#' $(2))")
+
+.PHONY: check-stage-stamps check-stage-stamps-bad
+check-stage-stamps:
+	@$(call stage_stamps_run,$(STAGE_STAMPS_DIR)/good)
+	@rm -rf $(STAGE_STAMPS_DIR)/good/project
+
+check-stage-stamps-bad:
+	@mkdir -p $(STAGE_STAMPS_DIR)
+	@$(call expect_failure,$(call stage_stamps_run,$(STAGE_STAMPS_DIR)/bad,tests/stage_stamps/hold_by_date.sed), \
+	  $(STAGE_STAMPS_DIR)/bad.log,^FAIL  stage_stamps: touching the flow scripts reruns .*5_3_hold)
+	@rm -rf $(STAGE_STAMPS_DIR)/bad/project
