@@ -44,25 +44,41 @@ repair_design -slew_margin 20 -cap_margin 10
 # -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
-# Channel B beside bank 2
-# Bank 2's pins face channel B, and the cells that the placer draws onto them
-# filled the 10 um bins along its east edge to 60.4% (release 2.0). Padding
-# the cells in that strip makes the legalizer spread them out of it, and
-# leaves the density elsewhere alone.
+# Strips beside the bank pins
+# Each bank's pins face its channel, and the grid flip-flops on them crowd
+# the 10 um bins along that edge (60.4% beside bank 2 in release 2.0, 61.0%
+# beside bank 3 at 833 ps). Padding the cells within 5 um of a pin edge
+# makes the legalizer spread them out of the strip and leaves the density
+# elsewhere alone.
 set block [ord::get_db_block]
-set bank_box [[$block findInst {u_grid.bank[2].u_sram.u_ram}] getBBox]
-set strip_x1 [expr {[$bank_box xMax] + int(5.0 * [$block getDbUnitsPerMicron])}]
+set strip_width [expr {int(5.0 * [$block getDbUnitsPerMicron])}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match {u_grid.bank*} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    lappend strips [list [$box xMax] [expr {[$box xMax] + $strip_width}] [$box yMin] [$box yMax]]
+  } else {
+    lappend strips [list [expr {[$box xMin] - $strip_width}] [$box xMin] [$box yMin] [$box yMax]]
+  }
+}
 set crowded {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$x >= [$bank_box xMax] && $x < $strip_x1 && $y >= [$bank_box yMin] && $y < [$bank_box yMax]} {
-    lappend crowded [sta::find_instance [$inst getName]]
+  foreach strip $strips {
+    lassign $strip x0 x1 y0 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend crowded [sta::find_instance [$inst getName]]
+      break
+    }
   }
 }
-puts "padded beside bank 2: [llength $crowded] cells"
+puts "padded beside the bank pins: [llength $strips] strips, [llength $crowded] cells"
 set_placement_padding -instances $crowded -left 2 -right 2
 
 detailed_placement
