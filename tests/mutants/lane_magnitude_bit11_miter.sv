@@ -25,7 +25,7 @@ module lane_magnitude_bit11_miter (
   // Both copies
   wire [9:0]  original_mi0, original_mi1;
   wire [9:0]  mutated_mi0, mutated_mi1;
-  wire [11:0] original_valid, mutated_valid;
+  wire [12:0] original_valid, mutated_valid;
 
   rlm_sinr_lane_original original (
     .clk (clk), .rst (rst), .scan_en (scan_en), .in_valid (in_valid), .in_word (in_word),
