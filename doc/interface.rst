@@ -3,8 +3,8 @@ Redhead-RLM interface specification
 ===================================
 
 Redhead-RLM is reached through its FFT bus, its result stream and an APB register port. This specification
-gives their ports, registers and packet, and the outcome of every conflict. It is at revision 2.0, the source of
-release 2.0. The revisions are listed below, and the rows that a revision changed name it.
+gives their ports, registers and packet, and the outcome of every conflict. It is at revision 2.1, the source of
+release 2.1. The revisions are listed below, and the rows that a revision changed name it.
 
 ======== ======== ==========================================================================================
 Revision Release  Change
@@ -13,6 +13,9 @@ Revision Release  Change
 1.1      1.1      in_sync and out_of_sync are 0 while flag_al_missing is set, and ERR gains bit 5, flag_missing.
 2.0      2.0      The ID register reads 0x524C4D02. Releases 1.0 and 1.1 read 0x524C4D01. The latest set time of
                   ERR.flag_missing is stated as a clk edge, with the same meaning as in revision 1.1.
+2.1      2.1      ``clk`` runs at 833 ps. The ports, registers, packet, ID value and every stated latency are
+                  those of revision 2.0. An evaluation takes one cycle more from its start to its packet (283
+                  cycles for the configuration of the 650-cycle limit), a time that section 3 leaves open.
 ======== ======== ==========================================================================================
 
 1. Ports
@@ -24,7 +27,7 @@ sign-off limits match them.
 ================== ===== ====== ======= ====================================================================
 Port               Dir   Width  Clock   Function
 ================== ===== ====== ======= ====================================================================
-clk                in    1              compute clock, 941 ps
+clk                in    1              compute clock, 833 ps (941 ps up to release 2.0)
 rst_n              in    1              compute reset, active low, asynchronous input
 pclk               in    1              APB clock, 200 MHz, asynchronous to ``clk``
 presetn            in    1              APB reset, active low, asynchronous input

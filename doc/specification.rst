@@ -2,7 +2,7 @@
 Redhead-RLM block specification
 ===============================
 
-This specification is at revision 2.0, the source of release 2.0. The revisions are listed below, and the text that
+This specification is at revision 2.1, the source of release 2.1. The revisions are listed below, and the text that
 a revision changed names it.
 
 ======== ======== ==========================================================================================
@@ -14,6 +14,9 @@ Revision Release  Change
 2.0      2.0      The ID register gives the revision (interface specification, section 5). Section 7 states the
                   clk edge at which an APB access acts on a register, as the design already did it. Each SRAM
                   is clocked only in the cycles that access it (section 4.3).
+2.1      2.1      ``clk`` runs at 833 ps (1.2 GHz), with the budgets of section 9 at that period. The result
+                  stream leaves through two output registers and a 2:1 multiplexer (section 9). The arithmetic,
+                  the ports and every stated latency are those of revision 2.0.
 ======== ======== ==========================================================================================
 
 1. Design
@@ -21,7 +24,7 @@ Revision Release  Change
 
 Redhead-RLM estimates the hypothetical PDCCH block error rate (BLER) that the radio link monitor of a 5G handset
 modem compares with its in-sync and out-of-sync thresholds. It is one flat ASAP7 hard macro named ``redhead_rlm``,
-clocked at 1.0625 GHz (941 ps), with eight grid SRAMs (``fakeram_256x64``) and one BLER table SRAM
+clocked at 1.2 GHz (833 ps), with eight grid SRAMs (``fakeram_256x64``) and one BLER table SRAM
 (``fakeram7_256x32``). The modem carries one instance, which all serving cells and beam candidates share through
 the L1 controller's queue.
 
@@ -66,7 +69,7 @@ specification. This document gives the function, the arithmetic, the floorplan a
 2.1 Clocks
 ----------
 
-``clk`` (941 ps) drives every register but the ``pclk`` half of the APB bridge. ``pclk`` (200 MHz) is asynchronous
+``clk`` (833 ps) drives every register but the ``pclk`` half of the APB bridge. ``pclk`` (200 MHz) is asynchronous
 to ``clk``. The SRAM clock pins take ``clk`` without a gate.
 
 2.2 Resets
@@ -97,7 +100,7 @@ The block has two timing modes.
 ======= ==================================================================================================
 Mode    Definition
 ======= ==================================================================================================
-func    Functional. ``scan_en`` is held at 0 by case analysis. ``clk`` 941 ps, ``pclk`` 5 ns.
+func    Functional. ``scan_en`` is held at 0 by case analysis. ``clk`` 833 ps, ``pclk`` 5 ns.
 shift   Scan shift at 100 MHz on both clocks. ``scan_en`` has an input delay against the 10 ns clocks, so the
         scan-enable tree, which reaches every flip-flop, clock gate and SRAM write block, is timed for hold.
 ======= ==================================================================================================
@@ -483,22 +486,24 @@ integration notes, section 7.
 9. Timing budgets
 =================
 
-The port budgets below follow from the 941 ps period, the outside delays and 28 ps of setup uncertainty.
+The port budgets below follow from the 833 ps period, the outside delays and 28 ps of setup uncertainty.
 
 ================= ============== ===================== ==========================================
 Interface         Outside delay  Inside the block      Note
 ================= ============== ===================== ==========================================
-fft_in_*          380 ps         533 ps                pin to the first stage
-fft_out_*         380 ps         533 ps                second stage to the pin
-res_*             470 ps         443 ps                ``res_ready`` only enables two registers
+fft_in_*          380 ps         425 ps                pin to the first stage
+fft_out_*         380 ps         425 ps                second stage to the pin
+res_*             470 ps         335 ps                ``res_ready`` loads four flip-flops
 apb_*             2.5 ns         2.472 ns              against ``pclk``
 ================= ============== ===================== ==========================================
 
-``res_valid``, ``res_last`` and ``res_data`` come straight from registers. Both pass-through stages are port
-registers, so their clock arrival must stay near the mean. Each SRAM input needs 50 ps of hold at every corner,
-which a register beside the pin does not give at the fast corner, so hold buffers are placed in the channels. The
-SRAM's 218 ps clock-to-output, with the 10% derate of its typical-only view, leaves the read-data register most of
-a cycle. Flip-flops and clock buffers are LVT, and SLVT is limited to 35% of the cells.
+``res_valid`` comes straight from a register. ``res_data`` and ``res_last`` leave through one 2:1 multiplexer from two
+output registers, whose select is a register, so ``res_ready`` loads only that select, ``res_valid`` and the two
+registers' full flags. Hold delay for the stream sits on the FIFO side of the output registers. Both pass-through
+stages are port registers, so their clock arrival must stay near the mean. Each SRAM input needs 50 ps of hold at
+every corner, which a register beside the pin does not give at the fast corner, so hold buffers are placed in the
+channels. The SRAM's 218 ps clock-to-output, with the 10% derate of its typical-only view, leaves the read-data
+register most of a cycle. Flip-flops and clock buffers are LVT, and SLVT is limited to 35% of the cells.
 
 The crossings between ``clk`` and ``pclk`` and the asynchronous reset inputs are bounded by a maximum delay of one
 ``clk`` period, without clock latency, and have no hold check.
