@@ -37,7 +37,11 @@ module candidate_word_select_buffer_miter (
   wire [3:0]  original_write_ptr, other_write_ptr;
   wire [3:0]  original_read_ptr, other_read_ptr;
   wire [3:0]  original_count, other_count;
+  wire        original_write_sel, other_write_sel;
+  wire        original_read_sel, other_read_sel;
+  wire        original_out_valid, other_out_valid;
   wire        original_skid_valid, other_skid_valid;
+  wire [64:0] original_out, other_out;
   wire [64:0] original_skid, other_skid;
   wire [64:0] original_entry [0:13];
   wire [64:0] other_entry [0:13];
@@ -47,7 +51,9 @@ module candidate_word_select_buffer_miter (
     .push (push), .word (word), .last (last), .space (original_space),
     .res_valid (original_valid), .res_ready (res_ready), .res_data (original_data), .res_last (original_last),
     .write_ptr_q (original_write_ptr), .read_ptr_q (original_read_ptr), .count_q (original_count),
-    .skid_valid_q (original_skid_valid), .skid_q (original_skid),
+    .write_sel_q (original_write_sel), .read_sel_q (original_read_sel),
+    .out_valid_q (original_out_valid), .skid_valid_q (original_skid_valid),
+    .out_q (original_out), .skid_q (original_skid),
     .\slot[0].data_q (original_entry[0]),
     .\slot[1].data_q (original_entry[1]),
     .\slot[2].data_q (original_entry[2]),
@@ -69,7 +75,9 @@ module candidate_word_select_buffer_miter (
     .push (push), .word (other_word), .last (other_last), .space (other_space),
     .res_valid (other_valid), .res_ready (res_ready), .res_data (other_data), .res_last (other_last_out),
     .write_ptr_q (other_write_ptr), .read_ptr_q (other_read_ptr), .count_q (other_count),
-    .skid_valid_q (other_skid_valid), .skid_q (other_skid),
+    .write_sel_q (other_write_sel), .read_sel_q (other_read_sel),
+    .out_valid_q (other_out_valid), .skid_valid_q (other_skid_valid),
+    .out_q (other_out), .skid_q (other_skid),
     .\slot[0].data_q (other_entry[0]),
     .\slot[1].data_q (other_entry[1]),
     .\slot[2].data_q (other_entry[2]),
@@ -117,11 +125,19 @@ module candidate_word_select_buffer_miter (
       assert (original_write_ptr == other_write_ptr);
       assert (original_read_ptr == other_read_ptr);
       assert (original_count == other_count);
+      assert (original_write_sel == other_write_sel);
+      assert (original_read_sel == other_read_sel);
+      assert (original_out_valid == other_out_valid);
       assert (original_skid_valid == other_skid_valid);
+      assert (original_valid == (original_out_valid | original_skid_valid));
+      assert ((original_out_valid ^ original_skid_valid) == (original_write_sel ^ original_read_sel));
+      assert (!(original_out_valid ^ original_skid_valid) || (original_read_sel ? original_skid_valid : original_out_valid));
       assert (original_write_ptr < 4'd14);
       assert (original_read_ptr < 4'd14);
       assert (&written || (written == written_below && original_read_ptr <= original_write_ptr
                            && original_count == original_write_ptr - original_read_ptr));
+      if (original_out_valid)
+        assert (original_out == other_out);
       if (original_skid_valid)
         assert (original_skid == other_skid);
     end
