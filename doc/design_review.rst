@@ -12,7 +12,8 @@ Rows V1 to V4 come from a second reading of the plan, in which nothing was run. 
 review of release 1.1 (commit 862c644), which also found that the ID register read the same in releases 1.0 and
 1.1. The source of release 2.0 gives ID 0x524C4D02, which the bench checks in runs ``regs`` and ``workload``. Rows
 2.0-R15 to 2.0-R19 come from the review of the plan for release 2.0 (power and area recovery), whose numbering
-continues from the first review, so 2.0-R15 is not R15. The status column gives the final state of each finding
+continues from the first review, so 2.0-R15 is not R15. Rows 2.1-R20 to 2.1-R23 come from the review of the plan for
+release 2.1 (the 1.2 GHz speed grade) in the same way. The status column gives the final state of each finding
 with the run that covers it.
 
 2. Findings
@@ -265,3 +266,47 @@ The table below lists every finding.
      - ``signoff run --only lock,design,bench`` on the release 2.0 source
      - met: lock, design (14 of 14) and bench (16 of 16) pass on the source (run r18, lock 2 of 2) and with the
        locked bench (run r21, lock 3 of 3)
+   * - 2.1-R20
+     - In 2.0 ``res_data`` and ``res_last`` load through flip-flop enables on ``~res_valid | res_ready``, so
+       ``res_ready``, with 335 ps inside the block at 833 ps, drives 61 endpoints and misses by about 60 ps.
+       Turning the skid register's clock gate into multiplexer selects would double that load.
+     - high
+     - ``res_ready`` drives only a registered select, ``res_valid`` and the full flags of two output registers,
+       which take packet words on registered conditions. ``res_data`` and ``res_last`` leave through one 2:1
+       multiplexer. Hold delay sits on the FIFO side, and the skid register keeps its clock gate.
+     - sign-off slack on the ``res_`` ports at SS and 833 ps; the locked backpressure and flag_missing runs
+     - met: ``res_ready`` loads 4 flip-flops in place of 68 endpoints, whose worst slack after the tree rose from
+       +18.3 to +30.8 ps; sign-off setup at SS +18.9 ps overall; bench 16 of 16 (run r24)
+   * - 2.1-R21
+     - The plan took one worst path per path group, which hides most endpoints: 2,049 had under 108 ps at 941 ps,
+       about 1,080 on the D chain, where any added stage makes D = 10.
+     - high
+     - Every endpoint under the bound is listed by unit and register (``make endpoints-STAGE``) at the first
+       synthesis at 833 ps and after the RTL change. The noise squarer and the lane power sum gain stages, the
+       candidate product is summed in two halves, and the candidate engine keeps its own copy of the job
+       descriptor. The D chain keeps its nine cycles, and a monitor in the workload run prints D.
+     - ``make endpoints-4_place``; sign-off timing at SS; ``check-latency`` and its bad input
+     - met in part: 28 endpoints failed at placement on the release 2.0 source (run r23) and 27 on the 2.1 source,
+       in other registers (run r24), and none after repair; sign-off setup at SS +18.9 ps; D = 9 and bank-to-lane 4 in
+       the workload run. The retiming of the D chain and the estimator's descriptor copy were written but not
+       taken, because their bench had not finished (section 5.4 of the README).
+   * - 2.1-R22
+     - The table macro's ``we_in``, its gate enable and ``ce_in`` were fed from the reset synchronizer through the
+       APB table request formed in the register block, and missed by 49 to 57 ps at 833 ps.
+     - medium
+     - The APB table request is held beside the table, which drives chip enable, write enable and address from
+       registers there, with the reset term ahead of them and the APB completion from the same registered
+       decision. ``scan_en`` stays at the write enable pin. No register is added on the reset path.
+     - SS timing on the table pins; the locked reset runs; ``check-scan-write``
+     - met: after the tree the gate enable has +174.5 ps, ``we_in`` +270.4 ps and ``ce_in`` +337.1 ps; no write
+       reached any of the nine arrays while ``scan_en`` was 1; bench 16 of 16 (run r24)
+   * - 2.1-R23
+     - The locked flag_missing sweep passes only when the flag is set 14 to 21 edges after ``res_ready`` is
+       released (2.0 takes 18), and the result monitor needs ``res_valid`` low from the fourth edge after
+       ``rst_n`` is sampled low (2.0 clears it at the third).
+     - medium
+     - At most three edges are added from FIFO space through the launch to the flags, and no register on any reset
+       path.
+     - the locked flag_missing and ``reset_clk`` runs
+     - met: the lane's extra stage adds one edge for a valid evaluation and none on the sweep's path, which still
+       first misses at step -15 (18 edges); ``res_valid`` still clears at the third edge; both runs pass (run r24)
