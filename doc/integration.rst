@@ -282,8 +282,10 @@ on M7, and the abstract still blocks M8 and M9 over the whole die so that the to
 3.1 Clocks
 ----------
 
-``clk`` runs at 1.0625 GHz (941 ps) and ``pclk`` at 200 MHz (5 ns). The two are asynchronous. The insertion delay
-from each clock pin to the registers and the spread of arrivals are given below.
+``clk`` runs at 1.2 GHz (833 ps) in release 2.1, at 1.0625 GHz (941 ps) up to release 2.0, and ``pclk`` at 200 MHz (5
+ns). The two are asynchronous. The insertion delay from each clock pin to the registers and the spread of arrivals of
+release 2.0 are given below. In the 2.1 layout sign-off reads a clock skew of 30.0 ps and a port skew of 15.0 ps (run
+r24).
 
 ====== ====== ============== ================== =========== ====================
 Clock  Corner Insertion (ps) Mean at registers  Spread (ps) Port registers,
@@ -604,6 +606,7 @@ Release     Commit     Command                        Result
                                                       and the own checks of both releases
 2.0         eca17ed    ``make signoff``               routed layout in build/flow, its views, the sign-off run,
                                                       the own checks and the test top
+2.1         f9464d4    ``make signoff``               the same at 833 ps
 =========== ========== ============================== ===========================================================
 
 At commit 862c644 the RTL of rtl/ is that of release 1.0, and the change of release 1.1 is eco/flag_missing/: its
@@ -638,3 +641,34 @@ Masks                                                                 every laye
 
 The views of release 2.0 are those committed in views/ and rebuilt by ``make views``. A parent that used the views
 of 1.0 or 1.1 must take the new LEF, whose M9 supply pins reach the north and south edges, and the new models.
+
+8.4 Release 2.1
+---------------
+
+Release 2.1 has the function of release 2.0 at ``clk`` 833 ps (1.2 GHz), for a faster part (run r24). A parent
+takes it in 2.0's place with no change at the pins, the outline, the straps or the register map. The table below
+lists what changes for the chip against release 2.0.
+
+==================== ================================================ ================================================
+Item                 Release 2.0                                      Release 2.1
+==================== ================================================ ================================================
+Function, ID         as 1.1, ID 0x524C4D02                            unchanged; one more cycle from an evaluation's
+                                                                      start to its packet (283 for the configuration
+                                                                      of the 650-cycle limit), inside the limit
+``clk``              941 ps (1.0625 GHz)                              833 ps (1.2 GHz)
+Pins and outline     202.5 x 162.0 um, pins as 1.0                    unchanged: the LEF's pins, supply shapes and
+                                                                      obstructions equal 2.0's (``make
+                                                                      check-lef-pins``)
+Port budgets         533 ps inside for the FFT bus, 443 ps for the    425 ps and 335 ps inside, from the same
+                     result stream                                    outside delays of 380 and 470 ps
+Timing models        views of 2.0 at 941 ps                           new Liberty models at SS and FF and a new
+                                                                      stand-alone SDC; the LEF is unchanged
+Workload power       40.3 mW                                          47.0 mW, with the assumed SRAM power at 1.2 GHz
+                                                                      (2.83 mW a bank, 1.13 mW for the table)
+Masks                                                                 every layer redrawn
+==================== ================================================ ================================================
+
+The parent must take the new Liberty models and SDC and time the block at 833 ps. The insertion delay and the
+spread of the arrivals given in section 3.1 are those of release 2.0, and the models of 2.1 carry the new ones.
+The 2.1 layout was not timed at 941 ps.
+
