@@ -307,3 +307,14 @@ tree just before the commit named, which holds the same files.
      - 10,277
      - padding beside bank 2 takes the densest bin from 59.5% to 55.9%; a partial blockage gave 64.9% and was not
        taken; see r23_source_2.0_at_833.rst
+   * - r24
+     - 5a26c11
+     - routed; whole sign-off with ``--record``
+     - +18.9 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 3 of 3)
+     - 10,606
+     - release 2.1 source at 833 ps: SIGNOFF PASS with 28 checks, 46.96 mW, 3,137 hold buffers (365 on scan inputs),
+       SLVT 3.8%, densest bin 56.9%; placed WNS -25.2 ps; runs/signoff.csv renewed; see r24_release_2.1_layout.rst
