@@ -318,3 +318,14 @@ tree just before the commit named, which holds the same files.
      - 10,606
      - release 2.1 source at 833 ps: SIGNOFF PASS with 28 checks, 46.96 mW, 3,137 hold buffers (365 on scan inputs),
        SLVT 3.8%, densest bin 56.9%; placed WNS -25.2 ps; runs/signoff.csv renewed; see r24_release_2.1_layout.rst
+   * - r25
+     - f9464d4
+     - ``make signoff`` from a clean clone, ``signoff run --release``, CI
+     - +18.9 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 3 of 3)
+     - 10,606
+     - release 2.1: SIGNOFF PASS with 30 checks and the record, own checks and 33 bad inputs pass, release run PASS,
+       CI 11 of 11; the layout repeated r24 exactly; see r25_release_2.1.rst
