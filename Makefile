@@ -11,11 +11,20 @@ SHELL       := /bin/bash
 
 TOP       := redhead_rlm
 BUILD     ?= build
+LEVEL     ?= $(TOP)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 
 # build/ is normally a link to a cache folder, which may not exist yet.
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink -m $(BUILD))"; fi; mkdir -p $(BUILD))
+
+# Each sign-off level lays out the same netlist with its own outline, pins
+# and grid (make LEVEL=redhead_rlm_ns ...).
+LEVEL_SETTINGS := flow/levels/$(LEVEL).mk
+ifeq ($(wildcard $(LEVEL_SETTINGS)),)
+$(error no layout settings for level $(LEVEL): $(LEVEL_SETTINGS) is missing)
+endif
+include $(LEVEL_SETTINGS)
 
 # =============================================================================
 # Design
@@ -34,7 +43,7 @@ SDC_FUNC  := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
 
 include tools/tools.mk
@@ -60,25 +69,43 @@ STAMPS := $(BUILD)/stamps.dry$(MAKELEVEL)
 $(shell rm -rf $(STAMPS); mkdir -p $(BUILD)/stamps; cp -pr $(BUILD)/stamps $(STAMPS))
 endif
 
+# Stages shared by the levels (model, bench, synthesis) keep their stamps in
+# the stamp folder itself, and the layout stages of a second level in a
+# folder of their own inside it.
+SHARED_STAMPS := $(STAMPS)
+ifneq ($(LEVEL),$(TOP))
+STAMPS := $(SHARED_STAMPS)/$(LEVEL)
+endif
+
 # $(call stamp_writers,name): stamped stages whose outputs the stage reads
 stamp_writers = $(foreach writer,$(patsubst OUTPUTS_%,%,$(filter OUTPUTS_%,$(.VARIABLES))), \
   $(if $(filter $(OUTPUTS_$(writer)),$(INPUTS_$(1))),$(writer)))
 
 # $(call stamp_rerun,name): shell test that the stage would rerun
-stamp_rerun = { [ ! -e $(firstword $(OUTPUTS_$(1))) ] || [ $(STAMPS)/$(1).sha -nt $(firstword $(OUTPUTS_$(1))) ]; }
+SHARED_STAGES := tables cases bench synth
+stamp_file     = $(if $(filter $(SHARED_STAGES),$(1)),$(SHARED_STAMPS),$(STAMPS))/$(1).sha
+stamp_rerun    = { [ ! -e $(firstword $(OUTPUTS_$(1))) ] || [ $(call stamp_file,$(1)) -nt $(firstword $(OUTPUTS_$(1))) ]; }
 
-$(STAMPS)/%.sha: FORCE
-	+@mkdir -p $(@D)
-	+@[ -n '$(strip $(INPUTS_$*))' ] || { echo "no inputs are named for the stamp $*"; exit 1; }; \
-	$(if $(DRY_RUN),for input in $(INPUTS_$*); do \
-	  [ -e $$input ] || { touch $@; echo "inputs of $* changed ($$input is not built yet)"; exit 0; }; done;) \
-	sum=$$( { echo '$(SETTINGS_$*)'; sha256sum $(INPUTS_$*); } | sha256sum | cut -c1-64 ); \
-	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; echo "inputs of $* changed"; \
-	$(if $(DRY_RUN),$(foreach writer,$(call stamp_writers,$*), \
-	  elif $(call stamp_rerun,$(writer)); then touch $@; echo "inputs of $* changed ($(writer) reruns)";)) \
+# $(call stamp_rule,folder)
+define stamp_rule
+$(1)/%.sha: FORCE
+	+@mkdir -p $$(@D)
+	+@[ -n '$$(strip $$(INPUTS_$$*))' ] || { echo "no inputs are named for the stamp $$*"; exit 1; }; \
+	$$(if $$(DRY_RUN),for input in $$(INPUTS_$$*); do \
+	  [ -e $$$$input ] || { touch $$@; echo "inputs of $$* changed ($$$$input is not built yet)"; exit 0; }; done;) \
+	sum=$$$$( { echo '$$(SETTINGS_$$*)'; sha256sum $$(INPUTS_$$*); } | sha256sum | cut -c1-64 ); \
+	if [ "$$$$sum" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo "$$$$sum" > $$@; echo "inputs of $$* changed"; \
+	$$(if $$(DRY_RUN),$$(foreach writer,$$(call stamp_writers,$$*), \
+	  elif $$(call stamp_rerun,$$(writer)); then touch $$@; echo "inputs of $$* changed ($$(writer) reruns)";)) \
 	fi
+endef
 
-.PRECIOUS: $(STAMPS)/%.sha
+$(eval $(call stamp_rule,$(STAMPS)))
+ifneq ($(SHARED_STAMPS),$(STAMPS))
+$(eval $(call stamp_rule,$(SHARED_STAMPS)))
+endif
+
+.PRECIOUS: $(STAMPS)/%.sha $(SHARED_STAMPS)/%.sha
 .PHONY: FORCE
 FORCE:
 
@@ -91,10 +118,10 @@ CASES_DIR := tests/cases
 INPUTS_tables := model/rlm_tables.py
 INPUTS_cases  := $(wildcard model/*.py)
 
-rtl/rlm_tables_pkg.sv: $(STAMPS)/tables.sha
+rtl/rlm_tables_pkg.sv: $(SHARED_STAMPS)/tables.sha
 	$(PYTHON) model/rlm_tables.py --out $@
 
-$(BUILD)/model/cases.done: $(STAMPS)/cases.sha
+$(BUILD)/model/cases.done: $(SHARED_STAMPS)/cases.sha
 	@mkdir -p $(@D)
 	$(PYTHON) model/gen_cases.py --out $(CASES_DIR)
 	touch $@
@@ -154,7 +181,7 @@ bench_judge = [ $$status -eq 0 ] && grep '^BENCH ' $$log | tail -n 1 | grep -qx 
 
 INPUTS_bench := design.json $(RTL_FILES) $(BENCH_FILES) tools/tools.mk
 
-$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(STAMPS)/bench.sha
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(SHARED_STAMPS)/bench.sha
 	rm -rf $(@D)
 	mkdir -p $(BENCH_DIR)
 	$(call SIM_VERILATOR_BUILD,$(@D)) > $(BENCH_DIR)/verilator.build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/verilator.build.log; exit 1; }
@@ -194,7 +221,7 @@ SETTINGS_synth := $(SLOW_LIBS) $(MACRO_LIBS)
 
 # The netlist is replaced only when its text changes, so that a new run that
 # gives the same netlist leaves the layout stages alone.
-$(SYNTH_DIR)/synth.done: $(STAMPS)/synth.sha
+$(SYNTH_DIR)/synth.done: $(SHARED_STAMPS)/synth.sha
 	rm -rf $(SYNTH_RUN_DIR)
 	mkdir -p $(SYNTH_RUN_DIR)
 	$(SYNTH_RUN) > $(SYNTH_RUN_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_RUN_DIR)/synth.log; exit 1; }
@@ -213,10 +240,10 @@ synth: $(SYNTH_NETLIST)
 
 # The stage rules (floorplan, place, cts, route, finish, eco, views) and the
 # names of their results come from the flow's own include.
-FLOW_DIR       ?= $(BUILD)/flow
+FLOW_DIR       ?= $(LEVEL_FLOW_DIR)
 PLACED_DEF     ?= $(FLOW_DIR)/4_place.def
 PLACED_NETLIST ?= $(FLOW_DIR)/4_place.v
-FLOW_SETTINGS  ?= $(wildcard flow/*.mk flow/*.tcl)
+FLOW_SETTINGS  ?= $(wildcard flow/*.mk flow/*.tcl) $(LEVEL_SETTINGS)
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
@@ -417,8 +444,8 @@ signoff: finish views
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/failed
 	@echo "signoff   $(SIGNOFF_CONFIG)"
-	@$(SIGNOFF) --out $(SIGNOFF_DIR)/$(TOP) > $(SIGNOFF_DIR)/$(TOP).log 2>&1 || touch $(SIGNOFF_DIR)/failed; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$(TOP).log || true
+	@$(SIGNOFF) --out $(SIGNOFF_DIR)/$(LEVEL) > $(SIGNOFF_DIR)/$(LEVEL).log 2>&1 || touch $(SIGNOFF_DIR)/failed; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$(LEVEL).log || true
 	$(FLOORPLAN_CHECK) --chains $(PLACED_CHAINS) $(PLACED_DEF) || touch $(SIGNOFF_DIR)/failed
 	$(MAKE) --no-print-directory check-chains check-chains-bad || touch $(SIGNOFF_DIR)/failed
 	$(MAKE) --no-print-directory checks checks-bad || touch $(SIGNOFF_DIR)/failed
@@ -512,9 +539,9 @@ check-chains-routed-bad: $(ROUTED_DEF) $(ORDERED_CHAINS) $(SYNTH_NETLIST)
 # model of the other corner was off by 26 ps or more on 16 of the 18 compared
 # arcs.
 TOP_TRIAL_DIR       ?= $(BUILD)/top_trial
-TOP_TRIAL_LEF       ?= views/$(TOP).lef
-TOP_TRIAL_SLOW_LIB  ?= views/$(TOP)_slow.lib
-TOP_TRIAL_FAST_LIB  ?= views/$(TOP)_fast.lib
+TOP_TRIAL_LEF       ?= views/$(LEVEL).lef
+TOP_TRIAL_SLOW_LIB  ?= views/$(LEVEL)_slow.lib
+TOP_TRIAL_FAST_LIB  ?= views/$(LEVEL)_fast.lib
 TOP_TRIAL_ARC_LIMIT ?= 10
 TOP_TRIAL_PASSES    ?= 64
 STA                 ?= sta
@@ -652,8 +679,8 @@ top-trial-bad:
 	@$(call top_trial_need,$(TOP_TRIAL_DIR)/top.odb $(TOP_TRIAL_DIR)/drc.rpt $(TOP_TRIAL_DIR)/layout.log)
 	@mkdir -p $(TOP_TRIAL_BAD_DIR)
 	awk '$$1 == "PIN" && $$2 == "$(TOP_TRIAL_BAD_PIN)" {pin = 1} pin && $$1 == "RECT" {$$2 += 5; $$4 += 5} \
-	  $$1 == "END" && $$2 == "$(TOP_TRIAL_BAD_PIN)" {pin = 0} {print}' views/$(TOP).lef > $(TOP_TRIAL_BAD_DIR)/pin_inside.lef
-	@if cmp -s views/$(TOP).lef $(TOP_TRIAL_BAD_DIR)/pin_inside.lef; then echo "pin $(TOP_TRIAL_BAD_PIN) was not found in views/$(TOP).lef"; exit 1; fi
+	  $$1 == "END" && $$2 == "$(TOP_TRIAL_BAD_PIN)" {pin = 0} {print}' views/$(LEVEL).lef > $(TOP_TRIAL_BAD_DIR)/pin_inside.lef
+	@if cmp -s views/$(LEVEL).lef $(TOP_TRIAL_BAD_DIR)/pin_inside.lef; then echo "pin $(TOP_TRIAL_BAD_PIN) was not found in views/$(LEVEL).lef"; exit 1; fi
 	@if $(MAKE) --no-print-directory top-trial-layout TOP_TRIAL_LEF=$(TOP_TRIAL_BAD_DIR)/pin_inside.lef \
 	    TOP_TRIAL_DIR=$(TOP_TRIAL_BAD_DIR)/pin_inside > $(TOP_TRIAL_BAD_DIR)/pin_inside.log 2>&1; then \
 	  echo "the top trial passed a bad abstract"; exit 1; \
@@ -661,8 +688,8 @@ top-trial-bad:
 	@grep -m1 '^FAIL  top_trial' $(TOP_TRIAL_BAD_DIR)/pin_inside.log | sed 's/^FAIL  /refused as it must be: pin_inside, /'
 	awk '$$1 == "PIN" && ($$2 == "VDD" || $$2 == "VSS") {pin = 1} pin && $$1 == "LAYER" {m9 = ($$2 == "M9")} \
 	  pin && m9 && $$1 == "RECT" {if ($$5 - $$3 < 1) next; $$3 = 2.151; $$5 = 159.849} \
-	  $$1 == "END" && ($$2 == "VDD" || $$2 == "VSS") {pin = 0} {print}' views/$(TOP).lef > $(TOP_TRIAL_BAD_DIR)/m9_short.lef
-	@if cmp -s views/$(TOP).lef $(TOP_TRIAL_BAD_DIR)/m9_short.lef; then echo "no M9 supply strap was found in views/$(TOP).lef"; exit 1; fi
+	  $$1 == "END" && ($$2 == "VDD" || $$2 == "VSS") {pin = 0} {print}' views/$(LEVEL).lef > $(TOP_TRIAL_BAD_DIR)/m9_short.lef
+	@if cmp -s views/$(LEVEL).lef $(TOP_TRIAL_BAD_DIR)/m9_short.lef; then echo "no M9 supply strap was found in views/$(LEVEL).lef"; exit 1; fi
 	@if $(MAKE) --no-print-directory top-trial-layout TOP_TRIAL_LEF=$(TOP_TRIAL_BAD_DIR)/m9_short.lef \
 	    TOP_TRIAL_DIR=$(TOP_TRIAL_BAD_DIR)/m9_short > $(TOP_TRIAL_BAD_DIR)/m9_short.log 2>&1; then \
 	  echo "the top trial passed an abstract whose M9 stops short of the edge"; exit 1; \
@@ -697,8 +724,8 @@ top-trial-bad:
 	@grep -m1 '^FAIL  top_drc: [1-9][0-9]* markers of M8, V8 or M9' $(TOP_TRIAL_BAD_DIR)/m9_gap.log \
 	  | sed 's/^FAIL  /refused as it must be: m9_gap, /' | grep . \
 	  || { cat $(TOP_TRIAL_BAD_DIR)/m9_gap.log; echo "FAIL  m9_gap was refused for another reason"; exit 1; }
-	cp views/$(TOP)_slow.lib $(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib
-	@if cmp -s views/$(TOP)_fast.lib $(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib; then echo "the two committed models are equal"; exit 1; fi
+	cp views/$(LEVEL)_slow.lib $(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib
+	@if cmp -s views/$(LEVEL)_fast.lib $(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib; then echo "the two committed models are equal"; exit 1; fi
 	@if $(MAKE) --no-print-directory top-trial-arcs TOP_TRIAL_FAST_LIB=$(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib \
 	    TOP_TRIAL_DIR=$(TOP_TRIAL_BAD_DIR)/fast_from_slow > $(TOP_TRIAL_BAD_DIR)/fast_from_slow.log 2>&1; then \
 	  echo "the top trial passed a bad model"; exit 1; \

@@ -15,6 +15,8 @@ import sys
 # Rows (0.27) and the M4 and M5 tracks (0.048) share a period of 2.16 um, so a
 # bank whose corner sits on it has every M4 pin on a track in R0 and MY alike.
 SITE_WIDTH     = 0.054
+ROW_HEIGHT     = 0.27
+M4_PITCH       = 0.048
 MACRO_GRID     = 2.16
 DBU            = 1000
 MACRO_EDGE_GAP = 14.0
@@ -75,6 +77,10 @@ def main():
     # A frozen outline, WIDTHxHEIGHT in um, takes the place of the size that
     # the utilization and aspect give.
     parser.add_argument("--outline")
+    # west_east centres the bank block (FFT bus from west to east), and
+    # south_north puts it flush with the west core edge above the south band
+    # (FFT bus from south to north).
+    parser.add_argument("--plan", choices=("west_east", "south_north"), default="west_east")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -111,10 +117,10 @@ def main():
     margin = args.margin
     if args.outline:
         die_width, die_height = (float(value) for value in args.outline.split("x"))
-        core_height = snap_near(die_height - 2 * margin, MACRO_GRID)
+        core_height = snap_near(die_height - 2 * margin, ROW_HEIGHT)
         core_width = snap_near(die_width - 2 * margin, SITE_WIDTH)
         if abs(core_height + 2 * margin - die_height) > 1e-6 or abs(core_width + 2 * margin - die_width) > 1e-6:
-            sys.exit(f"floorplan.py: the outline {args.outline} does not fit the macro grid and the sites")
+            sys.exit(f"floorplan.py: the outline {args.outline} does not fit the rows and the sites")
     else:
         core_target = (cell_area + macro_area) / args.utilization
         # (aspect * H - 2m) * (H - 2m) = core area, solved for the die height H
@@ -138,7 +144,10 @@ def main():
     # -------------------------------------------------------------------------
     bank_width, bank_height = sizes[BANK_MASTER]
     block_width = 4 * bank_width + 2 * args.channel
-    block_x0 = core_x0 + snap_near((core_width - block_width) / 2, SITE_WIDTH)
+    if args.plan == "south_north":
+        block_x0 = core_x0
+    else:
+        block_x0 = core_x0 + snap_near((core_width - block_width) / 2, SITE_WIDTH)
     block_y0 = core_y0 + snap_near(args.corridor, MACRO_GRID)
     block_x1 = block_x0 + block_width
     block_y1 = block_y0 + 2 * bank_height + args.row_gap
@@ -164,7 +173,10 @@ def main():
 
     table_width, table_height = sizes[TABLE_MASTER]
     table_x = core_x1 - table_width
-    table_y = core_y1 - table_height
+    # The table's pins stand on M4 tracks only if its lower edge is on the
+    # track period. A core height that is no multiple of 2.16 um puts the
+    # table up to one track below the core's top edge.
+    table_y = math.floor((core_y1 - table_height) / M4_PITCH + 1e-6) * M4_PITCH
 
     # Rows under 14 um beside a macro get no taps, and the table's pins need
     # a full channel in front of them.
@@ -175,7 +187,7 @@ def main():
         "north": core_y1 - block_y1,
     }
     for edge, gap in gaps.items():
-        if gap < MACRO_EDGE_GAP:
+        if 1e-6 < gap < MACRO_EDGE_GAP or gap < -1e-6:
             sys.exit(f"floorplan.py: bank block {gap:.2f} um from the {edge} core edge")
     if table_y < block_y1 and table_x - block_x1 < args.channel:
         sys.exit(f"floorplan.py: BLER table {table_x - block_x1:.2f} um from the bank block")
@@ -189,6 +201,7 @@ def main():
     lines = [
         "# Written by flow/floorplan.py from " + args.netlist,
         "",
+        f"# plan {args.plan}",
         f"# cell area {cell_area:.1f} um2, macro area {macro_area:.1f} um2, "
         f"utilization {(cell_area + macro_area) / (core_width * core_height):.4f}",
         f"# die {um(die_width)} x {um(die_height)} um, aspect {aspect:.4f}",
@@ -202,7 +215,7 @@ def main():
         f"{um(columns[1][0])} {um(block_y1)}}}",
         f"set floorplan_channel_b  {{{um(columns[2][0] + bank_width)} {um(block_y0)} "
         f"{um(columns[3][0])} {um(block_y1)}}}",
-        f"set floorplan_table      {{{um(table_x)} {um(table_y)} {um(core_x1)} {um(core_y1)}}}",
+        f"set floorplan_table      {{{um(table_x)} {um(table_y)} {um(table_x + table_width)} {um(table_y + table_height)}}}",
         "",
         "set floorplan_macros {",
     ]

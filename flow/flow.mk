@@ -24,11 +24,7 @@ FINAL_GDS      := $(FLOW_DIR)/6_final.gds
 # Settings
 # =============================================================================
 
-FLOW_UTILIZATION := 0.46
-FLOW_ASPECT      := 1.25
-FLOW_CORRIDOR    := 19.44
-# The outline of release 1.0, frozen for every later release
-FLOW_OUTLINE     := 202.5x162.0
+# Outline, plan and grid settings of each level are in flow/levels/.
 PLACE_DENSITY    := 0.50
 PLACE_GUIDES     := 1
 
@@ -50,7 +46,7 @@ GDS_LIBRARIES := \
 
 # The scripts read their settings from the environment.
 FLOW_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' DESIGN_NAME='$(TOP)' FLOW_BUILD='$(FLOW_DIR)' \
-  FLOW_THREADS='$(TOOL_THREADS)' FLOW_NETLIST='$(SYNTH_NETLIST)' \
+  FLOW_THREADS='$(TOOL_THREADS)' FLOW_NETLIST='$(SYNTH_NETLIST)' FLOW_PLAN='$(FLOW_PLAN)' \
   FLOW_SDC='$(SDC_FUNC)' FLOW_SHIFT_SDC='$(SDC_SHIFT)' \
   PLACE_DENSITY='$(PLACE_DENSITY)' PLACE_GUIDES='$(PLACE_GUIDES)' \
   FLOW_HOOK_FLOORPLAN='$(PNR_HOOK_FLOORPLAN)' FLOW_HOOK_PDN='$(PNR_HOOK_PDN)' \
@@ -88,7 +84,7 @@ $(FLOW_LOGS):
 # the router also sums the shared script and the constraints, which every
 # session reads.
 FLOW_SHARED := $(FLOW_SCRIPTS)/common.tcl $(SDC_FILES)
-FLOW_TOOL   := $(PNR_EXE) $(PLATFORM_DIR) $(TOP)
+FLOW_TOOL   := $(PNR_EXE) $(PLATFORM_DIR) $(TOP) $(FLOW_PLAN)
 
 # $(call flow_replace,file): the new text in file.new replaces file only
 # when it differs, and the file's date moves on either way.
@@ -102,14 +98,14 @@ flow_replace = if cmp -s $(1).new $(1); then rm $(1).new; touch $(1); else mv $(
 OUTPUTS_synth := $(SYNTH_DIR)/synth.done $(SYNTH_NETLIST)
 
 INPUTS_1_0_plan   := $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.py
-SETTINGS_1_0_plan := $(PYTHON) $(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_CORRIDOR) $(FLOW_OUTLINE) $(FLOW_LEFS)
+SETTINGS_1_0_plan := $(PYTHON) $(FLOW_PLAN) $(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_CORRIDOR) $(FLOW_OUTLINE) $(FLOW_LEFS)
 OUTPUTS_1_0_plan  := $(FLOW_DIR)/1_0_plan.tcl
 
 $(STAMPS)/1_0_plan.sha: $(INPUTS_1_0_plan)
 $(FLOW_DIR)/1_0_plan.tcl: $(STAMPS)/1_0_plan.sha | $(FLOW_LOGS)
 	@$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --utilization $(FLOW_UTILIZATION) --aspect $(FLOW_ASPECT) --corridor $(FLOW_CORRIDOR) \
-	  --outline $(FLOW_OUTLINE) --out $@.new
+	  --outline $(FLOW_OUTLINE) --plan $(FLOW_PLAN) --out $@.new
 	@$(call flow_replace,$@)
 
 INPUTS_1_1_floorplan   := $(FLOW_DIR)/1_0_plan.tcl $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SHARED) \
@@ -124,12 +120,13 @@ $(FLOW_DIR)/1_1_floorplan.odb: $(STAMPS)/1_1_floorplan.sha | $(FLOW_LOGS)
 $(FLOW_DIR)/1_1_floorplan.def: $(FLOW_DIR)/1_1_floorplan.odb ;
 
 INPUTS_1_2_pins   := $(FLOW_DIR)/1_1_floorplan.def $(FLOW_SCRIPTS)/pins.py
-SETTINGS_1_2_pins := $(PYTHON)
+SETTINGS_1_2_pins := $(PYTHON) $(FLOW_PLAN)
 OUTPUTS_1_2_pins  := $(FLOW_DIR)/1_2_pins.tcl
 
 $(STAMPS)/1_2_pins.sha: $(INPUTS_1_2_pins)
 $(FLOW_DIR)/1_2_pins.tcl: $(STAMPS)/1_2_pins.sha
-	@$(PYTHON) $(FLOW_SCRIPTS)/pins.py --def $(FLOW_DIR)/1_1_floorplan.def --out $@.new
+	@$(PYTHON) $(FLOW_SCRIPTS)/pins.py --def $(FLOW_DIR)/1_1_floorplan.def --plan $(FLOW_PLAN) \
+	  --bank-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --out $@.new
 	@$(call flow_replace,$@)
 
 INPUTS_1_floorplan   := $(FLOW_DIR)/1_1_floorplan.odb $(FLOW_DIR)/1_2_pins.tcl $(FLOW_SCRIPTS)/io.tcl $(FLOW_SHARED)
@@ -149,12 +146,12 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 
 INPUTS_2_pdn   := $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_0_plan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SHARED) \
   $(PNR_HOOK_PDN)
-SETTINGS_2_pdn := $(FLOW_TOOL)
+SETTINGS_2_pdn := $(FLOW_TOOL) $(PDN_EDGE_LAYER) $(PDN_CLEAR_LAYER)
 OUTPUTS_2_pdn  := $(FLOW_DIR)/2_pdn.odb
 
 $(STAMPS)/2_pdn.sha: $(INPUTS_2_pdn)
 $(FLOW_DIR)/2_pdn.odb: $(STAMPS)/2_pdn.sha
-	@$(call flow_stage,pdn.tcl,2_pdn)
+	@$(call flow_stage,pdn.tcl,2_pdn,PDN_EDGE_LAYER=$(PDN_EDGE_LAYER) PDN_CLEAR_LAYER=$(PDN_CLEAR_LAYER))
 
 .PHONY: pdn
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -580,9 +577,9 @@ $(foreach layout,$(VIEW_LAYOUTS),$(eval $(call view_rules,$(layout),$(if $(filte
 views: $(foreach layout,$(VIEW_LAYOUTS),$(call view_files,$(layout)))
 
 # Copies the abstract and the models of the flow's own layout into views/ for
-# committing.
+# committing, under the level's name.
 views-update: $(addprefix $(FLOW_DIR)/views/,$(VIEW_COMMITTED))
-	cp $(addprefix $(FLOW_DIR)/views/,$(VIEW_COMMITTED)) views/
+	@for view in $(VIEW_COMMITTED); do cp -v $(FLOW_DIR)/views/$$view views/$(LEVEL)$${view#$(TOP)}; done
 
 # The read must refuse copies of the functional SDC that source the
 # sign-off helper, that leave the clk arrival as a call, and that leave the

@@ -16,7 +16,9 @@ lassign $floorplan_table table_x0 table_y0 table_x1 table_y1
 set bank_middle [expr {($bank_x0 + $bank_x1) / 2}]
 
 # The lane band reaches past the bank block on both sides (about 150 um in
-# all), and its east end stops short of the BLER table.
+# all), and its east end stops short of the BLER table.  In the south_north
+# plan the bank block is flush with the west core edge, so the band starts
+# there.
 set lane_reach 20.0
 set band_x0 [expr {max($core_x0, $bank_x0 - $lane_reach)}]
 set band_x1 [expr {min($table_x0 - 2.0, $bank_x1 + $lane_reach)}]
@@ -34,6 +36,24 @@ set band_y0 [expr {$bank_y1 + 0.54}]
 # west and east pins, so each starts in a strip at its own edge, at the
 # height of the FFT pins.  The first pattern that matches a name wins.
 set port_strip 8.0
+if {$::env(FLOW_PLAN) eq "south_north"} {
+  # FFT bus from south to north: stage 1 and the estimator in the south
+  # band, the lanes above the bank block, stage 2 along the north pins, the
+  # east units beside the result pins and the control unit beside the APB
+  # pins, both on the east edge.
+  set middle_y [expr {($core_y0 + $core_y1) / 2}]
+  set guides [list \
+    fft_in     {^u_fft\.s1_}                      [list $bank_x0 $core_y0 $bank_x1 [expr {$core_y0 + $port_strip}]] \
+    fft_out    {^u_fft\.stage2_}                  [list $bank_x0 [expr {$core_y1 - $port_strip}] $bank_x1 $core_y1] \
+    lanes_a    {^[^.]*lane\D{0,3}[0145]\M}       [list $band_x0 $band_y0 $bank_middle [expr {$core_y1 - $port_strip}]] \
+    lanes_b    {^[^.]*lane\D{0,3}[2367]\M}       [list $bank_middle $band_y0 $band_x1 [expr {$core_y1 - $port_strip}]] \
+    writer     {^u_est[^.]*\.u_scale}            [list $core_x0 [expr {$core_y0 + $port_strip}] $bank_x1 $bank_y0] \
+    estimator  {^u_est}                          [list $core_x0 $core_y0 $core_x1 $bank_y0] \
+    control    {^u_(apb|regs|job)}               [list $bank_x1 $bank_y0 $core_x1 $middle_y] \
+    east       {^u_(cce|accum|cand)}             [list $band_x1 [expr {$bank_y1 - 20.0}] $table_x0 $core_y1] \
+    result     {^u_res}                          [list $band_x1 $middle_y $core_x1 $table_y0] \
+  ]
+} else {
 #            registers (regular expression)    box in um
 set guides [list \
   fft_in     {^u_fft\.s1_}                      [list $core_x0 $bank_y0 [expr {$core_x0 + $port_strip}] $bank_y1] \
@@ -46,6 +66,7 @@ set guides [list \
   east       {^u_(cce|accum|cand)}             [list $band_x1 $core_y0 $core_x1 $table_y0] \
   result     {^u_res}                          [list $band_x1 [expr {$bank_y1 - 30.0}] $table_x0 $core_y1] \
 ]
+}
 
 set boxes [dict create]
 foreach {guide pattern box} $guides {

@@ -27,20 +27,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # starts with ground), so that the stacked vias from M5 to M8 stay clear of
 # M6 straps of either net.
 #
-# The M9 straps run out to the north and south edges of the die, where no
-# neighbour abuts, so that a top grid can meet them there. M8 keeps the
-# core's inset, because the FFT source and the demodulator abut the west and
-# east edges.
+# The straps of one layer run out to the two die edges where no FFT
+# neighbour abuts, so that a top grid can meet them there: M9 to the north
+# and south edges in redhead_rlm, M8 to the west and east edges in
+# redhead_rlm_ns. The other layer keeps the core's inset.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+
+set edge_layer $::env(PDN_EDGE_LAYER)
+set reach(M8) [expr {$edge_layer eq "M8" ? "-extend_to_boundary" : ""}]
+set reach(M9) [expr {$edge_layer eq "M9" ? "-extend_to_boundary" : ""}]
+if {$edge_layer ni {M8 M9}} {
+  error "PDN_EDGE_LAYER must be M8 or M9, not $edge_layer"
+}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.013
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 2.000 \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.013 {*}$reach(M8)
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 2.000 {*}$reach(M9)
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -54,7 +60,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grids
 # -----------------------------------------------------------------------------
 # Over the banks the grid drops to M5 and reaches M8 by stacked vias alone,
-# which leaves M6 to the pass-through wires.
+# which leaves M6 and M7 to the pass-through wires.
 define_pdn_grid -macro -cells {fakeram_256x64} -name banks \
   -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M4 M5}
@@ -67,17 +73,24 @@ add_pdn_connect -grid table -layers {M4 M5}
 pdngen
 
 # -----------------------------------------------------------------------------
-# M6 out of the channels
+# Pass-through layer out of the channels
 # -----------------------------------------------------------------------------
-# pdngen has no keep-out for one layer of a core grid, so the M6 strap pieces
-# left in channels A and B are removed with the vias on them.  The channels'
-# M5 straps still reach M8 through their own stacked vias.
+# pdngen has no keep-out for one layer of a core grid, so the strap pieces of
+# the pass-through layer (M6 across the block from west to east, M7 from
+# south to north) left in channels A and B are removed with the vias on
+# them.  The channels' M5 straps still reach M8 through their own stacked
+# vias.
+set clear_layer $::env(PDN_CLEAR_LAYER)
+if {$clear_layer ni {M6 M7}} {
+  error "PDN_CLEAR_LAYER must be M6 or M7, not $clear_layer"
+}
 lassign $floorplan_bank_block x0 y0 x1 y1
 set keep_out [odb::Rect]
 $keep_out init [expr {round($x0 * $to_um)}] [expr {round($y0 * $to_um)}] \
   [expr {round($x1 * $to_um)}] [expr {round($y1 * $to_um)}]
 # Strap pieces span a channel; the pads of stacked vias are far shorter.
 set strap_length [expr {round(2.0 * $to_um)}]
+set strap_extent [dict get {M6 getDX M7 getDY} $clear_layer]
 set removed 0
 
 proc via_layers {box} {
@@ -94,11 +107,11 @@ foreach net_name {VDD VSS} {
     set vias {}
     foreach box [$swire getWires] {
       if {[$box isVia]} {
-        if {"M6" in [via_layers $box]} {
+        if {$clear_layer in [via_layers $box]} {
           lappend vias $box
         }
-      } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getDX] > $strap_length \
-          && [$keep_out contains [$box getBox]]} {
+      } elseif {[[$box getTechLayer] getName] eq $clear_layer \
+          && [$box $strap_extent] > $strap_length && [$keep_out contains [$box getBox]]} {
         lappend straps $box
       }
     }
@@ -119,7 +132,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "M6 strap pieces removed from the bank block: $removed"
+puts "$clear_layer strap pieces removed from the bank block: $removed"
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -14,6 +14,8 @@ import sys
 # Neighbouring pins of an edge alternate between its two layers.  The FFT
 # band lies within the height of the bank block, which its wires cross.
 FFT_BAND_UM       = (22.0, 102.0)
+FFT_INSET_UM      = 2.0
+RESULT_TOP_SHARE  = 0.76
 HORIZONTAL_LAYERS = ("M4", "M6")
 VERTICAL_LAYERS   = ("M5", "M7")
 LAYER_WIDTH       = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
@@ -51,6 +53,31 @@ def read_def(path):
     return die, tracks, ports
 
 
+def read_macros(path, master):
+    """Lower-left corners of the components of one master in a DEF."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"\nCOMPONENTS\s+\d+\s*;(.*?)END COMPONENTS", text, re.S).group(1)
+    corners = []
+    for entry in section.split(";"):
+        match = re.search(r"-\s+\S+\s+" + re.escape(master) + r"\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            corners.append((int(match.group(1)) / units, int(match.group(2)) / units))
+    return corners
+
+
+def read_size(path, master):
+    with open(path) as lef:
+        inside = False
+        for line in lef:
+            words = line.split()
+            if words[:2] == ["MACRO", master]:
+                inside = True
+            elif inside and words[:1] == ["SIZE"]:
+                return float(words[1]), float(words[3])
+    sys.exit(f"pins.py: no size of {master} in {path}")
+
+
 def on_track(value, track):
     start, step, count = track
     index = min(max(round((value - start) / step), 0), count - 1)
@@ -66,6 +93,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    # west_east: FFT bus on the west and east edges, APB, clocks and results
+    # on the north edge, scan on the south edge. south_north: FFT bus on the
+    # south and north edges, APB, clocks and results on the east edge, scan
+    # on the west edge.
+    parser.add_argument("--plan", choices=("west_east", "south_north"), default="west_east")
+    parser.add_argument("--bank-lef", help="LEF of the grid bank, whose span bounds the FFT pins")
     args = parser.parse_args()
 
     die, tracks, ports = read_def(args.def_file)
@@ -114,6 +147,13 @@ def main():
     # -------------------------------------------------------------------------
     # Places
     # -------------------------------------------------------------------------
+    if args.plan == "south_north":
+        places = south_north_places(args, die, fft_in, fft_out, apb, clock_reset, result,
+                                    [scan_in[chain] for chain in chains], [scan_out[chain] for chain in chains],
+                                    chains, scan_enable)
+        write_places(args, tracks, die, places)
+        return
+
     centre = x0 + width / 2
     places = []
     band_low = y0 + FFT_BAND_UM[0]
@@ -129,6 +169,59 @@ def main():
         places.append((name, "north", x))
     for name, x in spread(south, x0 + 0.03 * width, x0 + 0.97 * width):
         places.append((name, "south", x))
+
+    write_places(args, tracks, die, places)
+
+
+def south_north_places(args, die, fft_in, fft_out, apb, clock_reset, result, scan_in, scan_out, chains,
+                       scan_enable):
+    x0, y0, x1, y1 = die
+    height = y1 - y0
+    middle = y0 + height / 2
+    places = []
+
+    # FFT pins over the bank block, whose wires cross it on M7. Bit i of
+    # both buses lies at the same x, the lowest bit at the west end.
+    if not args.bank_lef:
+        sys.exit("pins.py: the south_north plan needs --bank-lef")
+    banks = read_macros(args.def_file, "fakeram_256x64")
+    if len(banks) != 8:
+        sys.exit(f"pins.py: {len(banks)} grid banks in {args.def_file}, not 8")
+    bank_width, bank_height = read_size(args.bank_lef, "fakeram_256x64")
+    span_low = min(x for x, _ in banks) + FFT_INSET_UM
+    span_high = max(x for x, _ in banks) + bank_width - FFT_INSET_UM
+    for edge, group in (("south", fft_in), ("north", fft_out)):
+        for name, x in spread(group, span_low, span_high):
+            places.append((name, edge, x))
+
+    # East edge: APB in the south half beside the control unit, clocks in
+    # the middle, results in the north half below the BLER table.
+    for name, y in spread(apb, y0 + 0.05 * height, middle - 0.05 * height):
+        places.append((name, "east", y))
+    for name, y in spread(clock_reset, middle - 1.0, middle + 1.0):
+        places.append((name, "east", y))
+    for name, y in spread(result, middle + 0.05 * height, y0 + RESULT_TOP_SHARE * height):
+        places.append((name, "east", y))
+
+    # West edge: the bank block leaves only M6 there, so the scan ports sit
+    # beside the south and north bands, each chain's pair near its strip.
+    banks_low = min(y for _, y in banks)
+    banks_high = max(y for _, y in banks) + bank_height
+    south, north = [], []
+    for position, chain in enumerate(chains):
+        band = south if position < (len(chains) + 1) // 2 else north
+        if position == (len(chains) + 1) // 2 - 1:
+            south.extend(scan_enable)
+        band.extend([scan_in[position], scan_out[position]])
+    for name, y in spread(south, y0 + 4.0, banks_low - 2.0):
+        places.append((name, "west", y))
+    for name, y in spread(north, banks_high + 2.0, y1 - 4.0):
+        places.append((name, "west", y))
+    return places
+
+
+def write_places(args, tracks, die, places):
+    x0, y0, x1, y1 = die
 
     # -------------------------------------------------------------------------
     # Tcl

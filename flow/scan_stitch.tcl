@@ -10,10 +10,19 @@ run_hook scan
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Chains 0 to 14 take the clk flops in strips from west to east, chain 15
-# takes every pclk flop.
+# Chains 0 to 14 take the clk flops in strips across the die, chain 15
+# takes every pclk flop. The strips run from west to east when the scan pins
+# lie on the south edge (plan west_east), and from south to north when they
+# lie on the west edge (south_north). Members are {flop x y}.
 set clk_chains 15
 set pclk_chain 15
+if {$::env(FLOW_PLAN) eq "south_north"} {
+  set across 2
+  set along  1
+} else {
+  set across 1
+  set along  2
+}
 
 # -----------------------------------------------------------------------------
 # Netlist tracing
@@ -123,15 +132,16 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Chain order
 # -----------------------------------------------------------------------------
-# Each strip runs north in its west half and back south in its east half, so
-# that both ends lie near the scan pins on the south edge.
+# Each strip runs away from the scan pins in its first half and back in its
+# second half (north and back south, or east and back west), so that both
+# ends lie near the scan pins.
 proc snake {members} {
-  set members [lsort -integer -index 1 $members]
+  set members [lsort -integer -index $::across $members]
   set half [expr {[llength $members] / 2}]
-  set west [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+  set out  [lsort -integer -index $::along [lrange $members 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index $::along [lrange $members $half end]]
   set order {}
-  foreach member [concat $west $east] {
+  foreach member [concat $out $back] {
     lappend order [lindex $member 0]
   }
   return $order
@@ -155,7 +165,7 @@ proc safe_end {order receivers} {
   return $order
 }
 
-set strips [lsort -integer -index 1 $flops(clk)]
+set strips [lsort -integer -index $across $flops(clk)]
 set per_chain [expr {double([llength $strips]) / $clk_chains}]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {round($chain * $per_chain)}]
