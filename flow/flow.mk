@@ -146,12 +146,13 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 
 INPUTS_2_pdn   := $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_0_plan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SHARED) \
   $(PNR_HOOK_PDN)
-SETTINGS_2_pdn := $(FLOW_TOOL) $(PDN_EDGE_LAYER) $(PDN_CLEAR_LAYER)
+SETTINGS_2_pdn := $(FLOW_TOOL) $(PDN_EDGE_LAYER) $(PDN_CLEAR_LAYER) $(PDN_M8_STRAPS)
 OUTPUTS_2_pdn  := $(FLOW_DIR)/2_pdn.odb
 
 $(STAMPS)/2_pdn.sha: $(INPUTS_2_pdn)
 $(FLOW_DIR)/2_pdn.odb: $(STAMPS)/2_pdn.sha
-	@$(call flow_stage,pdn.tcl,2_pdn,PDN_EDGE_LAYER=$(PDN_EDGE_LAYER) PDN_CLEAR_LAYER=$(PDN_CLEAR_LAYER))
+	@$(call flow_stage,pdn.tcl,2_pdn,PDN_EDGE_LAYER=$(PDN_EDGE_LAYER) PDN_CLEAR_LAYER=$(PDN_CLEAR_LAYER) \
+	  PDN_M8_STRAPS='$(PDN_M8_STRAPS)')
 
 .PHONY: pdn
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -377,6 +378,21 @@ $(FLOW_REPORTS)/6_final.done: $(STAMPS)/6_final.report.sha
 .PHONY: route finish
 route: $(FLOW_DIR)/6_2_route.odb
 finish: $(FINAL_GDS) $(FLOW_REPORTS)/6_final.done
+
+# Static drop of the routed layout with the supply fed only at the ends of
+# the straps that reach the die edges, as a parent that abuts the block
+# feeds it (M8 at the west and east edges of redhead_rlm_ns)
+INPUTS_6_final.ir_edges   := $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/ir_report.tcl $(FLOW_SHARED)
+SETTINGS_6_final.ir_edges := $(FLOW_TOOL) $(PDN_EDGE_LAYER)
+OUTPUTS_6_final.ir_edges  := $(FLOW_REPORTS)/6_final.edges.ir.rpt
+
+$(STAMPS)/6_final.ir_edges.sha: $(INPUTS_6_final.ir_edges)
+$(FLOW_REPORTS)/6_final.edges.ir.rpt: $(STAMPS)/6_final.ir_edges.sha
+	@$(call flow_stage,ir_report.tcl,6_final.ir_edges,REPORT_STAGE=6_final REPORT_FEED=edges PDN_EDGE_LAYER=$(PDN_EDGE_LAYER))
+
+.PHONY: ir-edges
+ir-edges: $(FLOW_REPORTS)/6_final.edges.ir.rpt
+	@grep -E '^(power budget|supply fed|V[DS][DS] sources|Net|Worstcase voltage|Average voltage)' $<
 
 # =============================================================================
 # 7 ECO on the routed database

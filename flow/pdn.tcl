@@ -22,10 +22,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# M8 and M9 carry no signals, so their straps are wide and close.  Each M8
-# strap lies in the gap between two pairs of M6 straps (VSS first, as pdngen
-# starts with ground), so that the stacked vias from M5 to M8 stay clear of
-# M6 straps of either net.
+# M8 and M9 carry no signals, so their straps are wide and close.  In
+# redhead_rlm each M8 strap lies in the gap between two pairs of M6 straps
+# (VSS first, as pdngen starts with ground), so that the stacked vias from M5
+# to M8 stay clear of M6 straps of either net.  redhead_rlm_ns is fed only at
+# its M8 strap ends, so it takes twice as many M8 straps, as wide as the 1 um
+# spacing that straps of its length need allows.
 #
 # The straps of one layer run out to the two die edges where no FFT
 # neighbour abuts, so that a top grid can meet them there: M9 to the north
@@ -45,7 +47,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.013 {*}$reach(M8)
+add_pdn_stripe -grid core -layer M8 {*}$::env(PDN_M8_STRAPS) {*}$reach(M8)
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 2.000 {*}$reach(M9)
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -75,14 +77,16 @@ pdngen
 # -----------------------------------------------------------------------------
 # Pass-through layer out of the channels
 # -----------------------------------------------------------------------------
-# pdngen has no keep-out for one layer of a core grid, so the strap pieces of
-# the pass-through layer (M6 across the block from west to east, M7 from
-# south to north) left in channels A and B are removed with the vias on
-# them.  The channels' M5 straps still reach M8 through their own stacked
-# vias.
+# pdngen has no keep-out for one layer of a core grid, so the M6 strap pieces
+# left in channels A and B are removed with the vias on them where the
+# pass-through crosses the bank block on M6 (redhead_rlm).  The channels' M5
+# straps still reach M8 through their own stacked vias.  Where it crosses on
+# M7 (redhead_rlm_ns, PDN_CLEAR_LAYER none), pdngen already leaves M7 off the
+# banks, and the channels keep their M7 straps, which feed the channel
+# registers.
 set clear_layer $::env(PDN_CLEAR_LAYER)
-if {$clear_layer ni {M6 M7}} {
-  error "PDN_CLEAR_LAYER must be M6 or M7, not $clear_layer"
+if {$clear_layer ni {M6 none}} {
+  error "PDN_CLEAR_LAYER must be M6 or none, not $clear_layer"
 }
 lassign $floorplan_bank_block x0 y0 x1 y1
 set keep_out [odb::Rect]
@@ -90,7 +94,6 @@ $keep_out init [expr {round($x0 * $to_um)}] [expr {round($y0 * $to_um)}] \
   [expr {round($x1 * $to_um)}] [expr {round($y1 * $to_um)}]
 # Strap pieces span a channel; the pads of stacked vias are far shorter.
 set strap_length [expr {round(2.0 * $to_um)}]
-set strap_extent [dict get {M6 getDX M7 getDY} $clear_layer]
 set removed 0
 
 proc via_layers {box} {
@@ -111,7 +114,7 @@ foreach net_name {VDD VSS} {
           lappend vias $box
         }
       } elseif {[[$box getTechLayer] getName] eq $clear_layer \
-          && [$box $strap_extent] > $strap_length && [$keep_out contains [$box getBox]]} {
+          && [$box getDX] > $strap_length && [$keep_out contains [$box getBox]]} {
         lappend straps $box
       }
     }
@@ -132,7 +135,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "$clear_layer strap pieces removed from the bank block: $removed"
+puts "strap pieces of $clear_layer removed from the bank block: $removed"
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -300,7 +300,7 @@ check-scan-capture-bad:
 # each mode and corner. PATHS_SIGNOFF may name another sign-off run of the
 # same layout.
 PATHS_DIR         = $(BUILD)/paths
-PATHS_SIGNOFF    ?= $(SIGNOFF_DIR)/$(TOP)
+PATHS_SIGNOFF    ?= $(SIGNOFF_DIR)/$(LEVEL)
 PATHS_PARASITICS ?= $(PATHS_SIGNOFF)/parasitics
 PATHS_DEF        ?= $(ROUTED_DEF)
 
@@ -391,7 +391,7 @@ LEF_PINS_DIR       = $(CHECKS_DIR)/lef_pins
 LEF_PINS_REFERENCE := tests/lef/$(TOP)_2.0.pins
 LEF_PINS_LEF       ?= $(VIEW_DIR)/$(TOP).lef
 LEF_PINS_CHECK      = $(PYTHON) scripts/lef_pins.py --reference $(LEF_PINS_REFERENCE)
-LEF_PINS_SOURCE    ?= views/$(TOP).lef
+LEF_PINS_SOURCE    ?= views/$(LEVEL).lef
 LEF_PINS_BAD_PIN   := fft_in_data[0]
 
 .PHONY: check-lef-pins check-lef-pins-bad

@@ -16,3 +16,4 @@ FLOW_OUTLINE     := 202.5x162.0
 # M6 is left to the pass-through over the bank block.
 PDN_EDGE_LAYER   := M9
 PDN_CLEAR_LAYER  := M6
+PDN_M8_STRAPS    := -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.013

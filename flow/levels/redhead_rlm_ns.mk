@@ -14,6 +14,8 @@ FLOW_OUTLINE     := 162.0x202.5
 
 # Power grid
 # M8 runs out to the west and east die edges, where the parent feeds the
-# supplies. M7 is left to the pass-through over the bank block.
+# supplies, at twice the straps of redhead_rlm. The pass-through crosses the
+# bank block on M7, which the grid leaves off the banks.
 PDN_EDGE_LAYER   := M8
-PDN_CLEAR_LAYER  := M7
+PDN_CLEAR_LAYER  := none
+PDN_M8_STRAPS    := -width 1.700 -spacing 1.000 -pitch 5.40 -offset 1.400
