@@ -4,8 +4,10 @@
 # =============================================================================
 """Hold a placed DEF of redhead_rlm to the floorplan, scan and spare targets.
 
-With --only scan the scan rules alone are judged, which also hold for the
-DEF of every later stage.
+The plan that the level's settings name (FLOW_PLAN) gives the outline, the
+pin edges, the macro places and the edges that the supply straps reach. With
+--only scan the scan rules alone are judged, which also hold for the DEF of
+every later stage.
 
 Each rule prints one line, PASS or FAIL with its figure, and the script exits
 with 1 if any rule fails or cannot be judged. The targets are those of the
@@ -26,20 +28,19 @@ from collections import defaultdict
 # Targets
 # -----------------------------------------------------------------------------
 UTILIZATION = 0.46
-# The outline of release 1.0, frozen for every later release
-OUTLINE = (202.5, 162.0)
 UTILIZATION_TOLERANCE = 0.01
-ASPECT = (1.245, 1.255)
 MACRO_EDGE_GAP = 14.0
 CHANNEL_WIDTH = 20.0
 FLUSH = 0.3
 BANK_MASTER = "fakeram_256x64"
 TABLE_MASTER = "fakeram7_256x32"
 BANKS = 8
-FFT_BAND = (22.0, 102.0)
-FFT_LAYERS = {"M4", "M6"}
 SIGNAL_TOP_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
+# Straps that keep the inset stop at the core, 2.16 um inside the die, or a
+# few nm past it where pdngen extends them to a via.
+SUPPLY_INSET = 2.0
+TWIN_TOLERANCE = 0.0005
 CHAINS = 16
 PCLK_CHAIN = 15
 CENTRE_SHARE = 0.1
@@ -57,6 +58,61 @@ TIE_REACH = 10.0
 ROW_HEIGHT = 0.27
 
 LAYER_LEVEL = {f"M{level}": level for level in range(1, 10)}
+
+# -----------------------------------------------------------------------------
+# Plans
+# -----------------------------------------------------------------------------
+# The outline of release 1.0 is frozen for every later release, and the turned
+# outline of redhead_rlm_ns has the same core. The level's settings name the
+# plan in FLOW_PLAN and are held to its outline, aspect and strap edges.
+PLANS = {
+    "west_east": {
+        "outline":      (202.5, 162.0),
+        "aspect":       "1.25",
+        "aspect_range": (1.245, 1.255),
+        "long_side":    "west to east",
+        "fft_edges":    ("west", "east"),
+        "fft_layers":   {"M4", "M6"},
+        "fft_band":     (22.0, 102.0),
+        "control_edge": "north",
+        "scan_edge":    "south",
+        "scan_clear":   False,
+        "block_flush":  None,
+        "table_north":  True,
+        "table_text":   "flush in the north-east corner",
+        "edge_layer":   "M9",
+    },
+    "south_north": {
+        "outline":      (162.0, 202.5),
+        "aspect":       "0.80",
+        "aspect_range": (0.795, 0.805),
+        "long_side":    "south to north",
+        "fft_edges":    ("south", "north"),
+        "fft_layers":   {"M5", "M7"},
+        "fft_band":     None,
+        "control_edge": "east",
+        "scan_edge":    "west",
+        "scan_clear":   True,
+        "block_flush":  "west",
+        "table_north":  False,
+        "table_text":   "flush with the east core edge in the north half",
+        "edge_layer":   "M8",
+    },
+}
+
+# along: index of the coordinate that runs along an edge
+EDGES = {
+    "west":  {"along": 1, "halves": ("south", "north")},
+    "east":  {"along": 1, "halves": ("south", "north")},
+    "south": {"along": 0, "halves": ("west", "east")},
+    "north": {"along": 0, "halves": ("west", "east")},
+}
+AXIS_NAME = ("x", "y")
+
+# Preferred direction of the supply layers, and the two die edges that a
+# strap of each layer can reach
+STRAP_AXIS = {"M8": 0, "M9": 1}
+STRAP_EDGES = {0: ("west", "east"), 1: ("south", "north")}
 
 
 # -----------------------------------------------------------------------------
@@ -165,9 +221,39 @@ def read_def(path):
         while index < len(words) and words[index] == "(":
             connections.append((words[index + 1], words[index + 2]))
             index += 4
-        special[unescape(words[1])] = {"layers": layers, "connections": connections}
+        special[unescape(words[1])] = {"layers": layers, "connections": connections,
+                                       "stripes": read_stripes(words, scale)}
     design["special"] = special
     return design
+
+
+def read_stripes(words, scale):
+    """Supply straps of one special net as (layer, x0, y0, x1, y1), wires only."""
+    stripes = []
+    starts = [index for index, word in enumerate(words) if word in ("ROUTED", "NEW", "FIXED", "COVER")]
+    for number, start in enumerate(starts):
+        end = starts[number + 1] if number + 1 < len(starts) else len(words)
+        piece = words[start:end]
+        if len(piece) < 2 or piece[1] not in SUPPLY_LAYERS or "STRIPE" not in piece:
+            continue
+        points = []
+        index = 0
+        while index + 3 < len(piece):
+            if piece[index] == "(" and piece[index + 3] == ")":
+                previous = points[-1] if points else (None, None)
+                x = previous[0] if piece[index + 1] == "*" else float(piece[index + 1]) / scale
+                y = previous[1] if piece[index + 2] == "*" else float(piece[index + 2]) / scale
+                points.append((x, y))
+                index += 4
+            else:
+                index += 1
+        # a point followed by a via name is a via, not a wire
+        last = len(piece) - 1 - piece[::-1].index(")") if ")" in piece else len(piece) - 1
+        tail = piece[last + 1:]
+        if len(points) == 2 and (not tail or tail[0] == "+"):
+            (xa, ya), (xb, yb) = points
+            stripes.append((piece[1], min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb)))
+    return stripes
 
 
 def read_netlist_masters(path):
@@ -230,14 +316,17 @@ def core_of(design):
     return (x0, y0, x1, y1)
 
 
-def check_outline(design, masters, synthesized, verdicts):
+def check_outline(design, masters, synthesized, plan, verdicts):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     aspect = width / height
-    frozen = abs(width - OUTLINE[0]) < 1e-3 and abs(height - OUTLINE[1]) < 1e-3
-    verdicts.judge("outline", frozen and ASPECT[0] <= aspect <= ASPECT[1] and width > height,
-                   f"die {width:.3f} x {height:.3f} um, aspect {aspect:.4f} (frozen {OUTLINE[0]} x {OUTLINE[1]} um, "
-                   f"target 1.25, long side west to east)")
+    outline = plan["outline"]
+    low, high = plan["aspect_range"]
+    frozen = abs(width - outline[0]) < 1e-3 and abs(height - outline[1]) < 1e-3
+    long_side = width > height if outline[0] > outline[1] else height > width
+    verdicts.judge("outline", frozen and low <= aspect <= high and long_side,
+                   f"die {width:.3f} x {height:.3f} um, aspect {aspect:.4f} (frozen {outline[0]} x {outline[1]} um, "
+                   f"target {plan['aspect']}, long side {plan['long_side']})")
 
     core = core_of(design)
     if core is None:
@@ -261,7 +350,7 @@ def check_outline(design, masters, synthesized, verdicts):
     return core
 
 
-def check_macros(design, masters, core, halo, verdicts):
+def check_macros(design, masters, core, halo, plan, verdicts):
     macros = {name: component for name, component in design["components"].items()
               if masters.get(component["master"], {}).get("class") == "BLOCK"}
     banks = [name for name, macro in macros.items() if macro["master"] == BANK_MASTER]
@@ -284,6 +373,7 @@ def check_macros(design, masters, core, halo, verdicts):
         for label, gap in (("west", x0 - core[0]), ("south", y0 - core[1]), ("east", core[2] - x1), ("north", core[3] - y1)):
             if FLUSH < gap < MACRO_EDGE_GAP:
                 edge_faults.append(f"{name} {gap:.2f} um from the {label} core edge")
+    edge_faults += bank_block_faults([boxes[name] for name in banks], core, plan)
     verdicts.judge("macro_keepout", not edge_faults,
                    f"every macro flush with the core edge or {MACRO_EDGE_GAP:.0f} um from it" if not edge_faults
                    else "; ".join(edge_faults))
@@ -314,10 +404,14 @@ def check_macros(design, masters, core, halo, verdicts):
         x0, y0, x1, y1 = boxes[name]
         if macros[name]["orientation"] != "N":
             table_faults.append(f"{name} is {macros[name]['orientation']}, not R0")
-        if core[2] - x1 > FLUSH or core[3] - y1 > FLUSH:
+        if plan["table_north"] and (core[2] - x1 > FLUSH or core[3] - y1 > FLUSH):
             table_faults.append(f"{name} is {core[2] - x1:.2f} um from the east and {core[3] - y1:.2f} um from the north core edge")
+        if not plan["table_north"] and core[2] - x1 > FLUSH:
+            table_faults.append(f"{name} is {core[2] - x1:.2f} um from the east core edge")
+        if not plan["table_north"] and y0 < (core[1] + core[3]) / 2:
+            table_faults.append(f"{name} starts at y {y0:.2f} um, below the middle of the core")
     verdicts.judge("table_corner", bool(tables) and not table_faults,
-                   "BLER table R0, flush in the north-east corner" if tables and not table_faults
+                   f"BLER table R0, {plan['table_text']}" if tables and not table_faults
                    else "; ".join(table_faults) or "no BLER table")
 
     inside = []
@@ -336,21 +430,73 @@ def check_macros(design, masters, core, halo, verdicts):
                    else f"{len(inside)} cells: {' '.join(inside[:5])}")
 
 
+def bank_block_faults(boxes, core, plan):
+    """The bank block is centred between the west and east core edges, or
+    flush with the edge that the plan names, and 14 um or more from the rest."""
+    if not boxes:
+        return []
+    gaps = {
+        "west": min(box[0] for box in boxes) - core[0],
+        "south": min(box[1] for box in boxes) - core[1],
+        "east": core[2] - max(box[2] for box in boxes),
+        "north": core[3] - max(box[3] for box in boxes),
+    }
+    faults = []
+    for edge, gap in gaps.items():
+        if edge == plan["block_flush"]:
+            if abs(gap) > FLUSH:
+                faults.append(f"bank block {gap:.2f} um from the {edge} core edge, not flush")
+        elif gap < MACRO_EDGE_GAP:
+            faults.append(f"bank block {gap:.2f} um from the {edge} core edge")
+    if plan["block_flush"] is None and abs(gaps["west"] - gaps["east"]) > 2 * FLUSH:
+        faults.append(f"bank block {gaps['west']:.2f} um from the west and {gaps['east']:.2f} um from the east core edge, not centred")
+    return faults
+
+
+def bank_block_of(design, masters):
+    boxes = [box_of(component, masters) for component in design["components"].values()
+             if component["master"] == BANK_MASTER and component["place"] is not None and BANK_MASTER in masters]
+    if not boxes:
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
 def pin_side(place, die):
     x, y = place
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distances, key=distances.get)
 
 
-def check_pins(design, verdicts):
+def check_pins(design, masters, plan, verdicts):
     die = design["die"]
-    width = die[2] - die[0]
-    middle = (die[0] + die[2]) / 2
+    fft_in_edge, fft_out_edge = plan["fft_edges"]
+    control = plan["control_edge"]
     rules = [
-        ("fft_in_", "west"), ("fft_out_", "east"), ("res_", "north"), ("apb_", "north"),
-        ("scan_", "south"), ("clk", "north"), ("rst_n", "north"), ("pclk", "north"), ("presetn", "north"),
+        ("fft_in_", fft_in_edge), ("fft_out_", fft_out_edge), ("res_", control), ("apb_", control),
+        ("scan_", plan["scan_edge"]), ("clk", control), ("rst_n", control), ("pclk", control), ("presetn", control),
     ]
+
+    # control edge halves
+    along = EDGES[control]["along"]
+    low_half, high_half = EDGES[control]["halves"]
+    middle = (die[along] + die[along + 2]) / 2
+    length = die[along + 2] - die[along]
+
+    # FFT band, or the bank block's span
+    fft_along = EDGES[fft_in_edge]["along"]
+    block = bank_block_of(design, masters)
+    if plan["fft_band"]:
+        band = (die[fft_along] + plan["fft_band"][0], die[fft_along] + plan["fft_band"][1])
+        band_name = "the FFT band"
+    elif block:
+        band = (block[fft_along], block[fft_along + 2])
+        band_name = "the span of the bank block"
+    else:
+        band, band_name = None, "the span of the bank block"
+
     faults, counted = [], 0
+    fft_places = {}
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -365,27 +511,64 @@ def check_pins(design, verdicts):
             continue
         counted += 1
         side = pin_side(pin["place"], die)
-        x, y = pin["place"]
+        place = pin["place"][along]
         if wanted is None:
             faults.append(f"{name} has no planned side")
         elif side != wanted:
             faults.append(f"{name} on the {side} edge, not {wanted}")
-        elif base.startswith("fft_") and not (FFT_BAND[0] <= y - die[1] <= FFT_BAND[1] and pin["layer"] in FFT_LAYERS):
-            faults.append(f"{name} at y {y - die[1]:.2f} um on {pin['layer']}, outside the FFT band")
-        elif (base.startswith("apb_") or base in ("pclk", "presetn")) and x > middle:
-            faults.append(f"{name} in the east half of the north edge")
-        elif base.startswith("res_") and x < middle:
-            faults.append(f"{name} in the west half of the north edge")
-        elif base in ("clk", "rst_n") and abs(x - middle) > CENTRE_SHARE * width:
-            faults.append(f"{name} {x - middle:+.2f} um from the centre of the north edge")
+        elif base.startswith("fft_"):
+            position = pin["place"][fft_along]
+            fft_places[name] = position
+            if band is None or not (band[0] <= position <= band[1] and pin["layer"] in plan["fft_layers"]):
+                faults.append(f"{name} at {AXIS_NAME[fft_along]} {position - die[fft_along]:.2f} um on {pin['layer']}, "
+                              f"outside {band_name}")
+        elif (base.startswith("apb_") or base in ("pclk", "presetn")) and place > middle:
+            faults.append(f"{name} in the {high_half} half of the {control} edge")
+        elif base.startswith("res_") and place < middle:
+            faults.append(f"{name} in the {low_half} half of the {control} edge")
+        elif base in ("clk", "rst_n") and abs(place - middle) > CENTRE_SHARE * length:
+            faults.append(f"{name} {place - middle:+.2f} um from the centre of the {control} edge")
+        elif base.startswith("scan_") and plan["scan_clear"] and block:
+            scan_along = EDGES[wanted]["along"]
+            position = pin["place"][scan_along]
+            if block[scan_along] <= position <= block[scan_along + 2]:
+                faults.append(f"{name} at {AXIS_NAME[scan_along]} {position - die[scan_along]:.2f} um, beside the bank block")
         if pin["layer"] not in LAYER_LEVEL or LAYER_LEVEL[pin["layer"]] > SIGNAL_TOP_LAYER:
             faults.append(f"{name} on layer {pin['layer']}")
+    faults += fft_bit_faults(fft_places, AXIS_NAME[fft_along], EDGES[fft_in_edge]["halves"][0])
     verdicts.judge("pin_sides", counted > 0 and not faults,
                    f"{counted} signal pins on their planned edges and layers" if counted and not faults
                    else f"{len(faults)} faults: {'; '.join(faults[:6])}")
 
 
-def check_layers(design, settings, text, verdicts):
+def fft_bit_faults(places, axis, low_end):
+    """Bit i of an FFT output lies level with bit i of the input, and every
+    bus rises from its lowest bit at the low end of its edge."""
+    faults = []
+    for name, position in sorted(places.items()):
+        if not name.startswith("fft_out_"):
+            continue
+        twin = "fft_in_" + name[len("fft_out_"):]
+        if twin not in places:
+            faults.append(f"{name} has no input twin {twin}")
+        elif abs(position - places[twin]) > TWIN_TOLERANCE:
+            faults.append(f"{name} at {axis} {position:.3f} um, {twin} at {places[twin]:.3f} um")
+    buses = defaultdict(list)
+    for name, position in places.items():
+        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        if match:
+            buses[match.group(1)].append((int(match.group(2)), position))
+    for bus, bits in sorted(buses.items()):
+        bits.sort()
+        for (bit, position), (previous_bit, previous) in zip(bits[1:], bits):
+            if position <= previous:
+                faults.append(f"{bus}[{bit}] at {axis} {position:.3f} um, not beyond bit {previous_bit} "
+                              f"(lowest bit at the {low_end} end)")
+                break
+    return faults
+
+
+def check_layers(design, settings, text, plan, verdicts):
     faults = []
     signal = re.findall(r"set_routing_layers[^\n]*-signal\s+\{?\s*(\S+?)-(\S+?)\s*\}?(?:\s|$)", text)
     top = settings.get("MAX_ROUTING_LAYER")
@@ -406,8 +589,58 @@ def check_layers(design, settings, text, verdicts):
     if not supply_pins:
         faults.append("no supply pins")
     faults += [f"supply pin {name} on {layer}" for name, layer in supply_pins if layer not in SUPPLY_LAYERS]
+    faults += strap_faults(design, plan["edge_layer"])
     verdicts.judge("routing_layers", not faults,
-                   f"signals to M{SIGNAL_TOP_LAYER}, supplies on M8 and M9" if not faults else "; ".join(faults))
+                   f"signals to M{SIGNAL_TOP_LAYER}, supplies on M8 and M9" if not faults
+                   else "; ".join(faults) if len(faults) <= 6 else f"{len(faults)} faults: {'; '.join(faults[:6])}")
+
+
+def strap_faults(design, edge_layer):
+    """Straps of the edge layer run from die edge to die edge, and those of
+    the other supply layer keep the core's inset from the die edges."""
+    die = design["die"]
+    faults = []
+    for net in ("VDD", "VSS"):
+        stripes = design["special"].get(net, {}).get("stripes", [])
+        for layer in sorted(SUPPLY_LAYERS):
+            axis = STRAP_AXIS[layer]
+            runs = defaultdict(list)
+            for stripe_layer, x0, y0, x1, y1 in stripes:
+                if stripe_layer != layer:
+                    continue
+                box = (x0, y0, x1, y1)
+                runs[(box[1 - axis], box[3 - axis])].append((box[axis], box[axis + 2]))
+            if not runs:
+                faults.append(f"no {layer} straps of {net}")
+                continue
+            low_edge, high_edge = STRAP_EDGES[axis]
+            for (cross_low, cross_high), pieces in sorted(runs.items()):
+                start, end = longest_run(pieces)
+                where = f"{net} {layer} strap at {AXIS_NAME[1 - axis]} {cross_low:.3f} um"
+                if layer == edge_layer:
+                    if start > die[axis] + 1e-3:
+                        faults.append(f"{where} stops {start - die[axis]:.3f} um short of the {low_edge} die edge")
+                    if end < die[axis + 2] - 1e-3:
+                        faults.append(f"{where} stops {die[axis + 2] - end:.3f} um short of the {high_edge} die edge")
+                else:
+                    low = min(piece[0] for piece in pieces) - die[axis]
+                    high = die[axis + 2] - max(piece[1] for piece in pieces)
+                    if low < SUPPLY_INSET:
+                        faults.append(f"{where} ends {low:.3f} um from the {low_edge} die edge, not {SUPPLY_INSET:.1f} or more")
+                    if high < SUPPLY_INSET:
+                        faults.append(f"{where} ends {high:.3f} um from the {high_edge} die edge, not {SUPPLY_INSET:.1f} or more")
+    return faults
+
+
+def longest_run(pieces):
+    """The longest stretch that abutting or overlapping pieces cover."""
+    runs = []
+    for start, end in sorted(pieces):
+        if runs and start <= runs[-1][1] + 1e-6:
+            runs[-1][1] = max(runs[-1][1], end)
+        else:
+            runs.append([start, end])
+    return max(runs, key=lambda run: run[1] - run[0])
 
 
 def check_flavours(design, masters, verdicts):
@@ -424,17 +657,23 @@ def check_flavours(design, masters, verdicts):
                    f"{100 * share:.1f}% of {cells} cells are SLVT (at most {100 * SLVT_SHARE:.0f}%)")
 
 
-def check_settings(settings, verdicts):
+def check_settings(settings, plan, verdicts):
     faults = []
-    for name, wanted in (("FLOW_UTILIZATION", UTILIZATION), ("FLOW_ASPECT", 1.25)):
+    for name, wanted in (("FLOW_UTILIZATION", str(UTILIZATION)), ("FLOW_ASPECT", plan["aspect"])):
         value = settings.get(name)
         try:
-            if abs(float(value) - wanted) > 1e-6:
+            if abs(float(value) - float(wanted)) > 1e-6:
                 faults.append(f"{name} is {value}, not {wanted}")
         except (TypeError, ValueError):
             faults.append(f"the flow's settings give no {name}")
+    outline = "x".join(str(size) for size in plan["outline"])
+    if settings.get("FLOW_OUTLINE") != outline:
+        faults.append(f"FLOW_OUTLINE is {settings.get('FLOW_OUTLINE')}, not {outline}")
+    if settings.get("PDN_EDGE_LAYER") != plan["edge_layer"]:
+        faults.append(f"PDN_EDGE_LAYER is {settings.get('PDN_EDGE_LAYER')}, not {plan['edge_layer']}")
     verdicts.judge("flow_settings", not faults,
-                   f"the flow sizes the core at {100 * UTILIZATION:.0f}% and aspect 1.25" if not faults else "; ".join(faults))
+                   f"the flow sizes the core at {100 * UTILIZATION:.0f}% and aspect {plan['aspect']}" if not faults
+                   else "; ".join(faults))
 
 
 def check_supplies(design, masters, verdicts):
@@ -835,17 +1074,21 @@ def main():
         orders = trace_chains(design, masters, verdicts)
         if arguments.chains:
             check_chain_list(arguments.chains, orders, verdicts)
+    elif settings.get("FLOW_PLAN") not in PLANS:
+        verdicts.judge("flow_settings", False, f"the flow's settings name no known plan (FLOW_PLAN {settings.get('FLOW_PLAN')}, "
+                       f"known: {' '.join(PLANS)})")
     else:
-        core = check_outline(design, masters, synthesized, verdicts)
+        plan = PLANS[settings["FLOW_PLAN"]]
+        core = check_outline(design, masters, synthesized, plan, verdicts)
         if core is not None:
             # the flow's row-cutting halo, less the rounding of placement
             halo = tuple(max(0.0, float(settings.get(name, 0.0)) - 0.01) for name in ("halo_x", "halo_y"))
-            check_macros(design, masters, core, halo, verdicts)
+            check_macros(design, masters, core, halo, plan, verdicts)
             check_spares(design, masters, synthesized, core,
                          arguments.spares or os.path.splitext(arguments.def_file)[0] + ".spares.txt", verdicts, used)
-        check_pins(design, verdicts)
-        check_layers(design, settings, text, verdicts)
-        check_settings(settings, verdicts)
+        check_pins(design, masters, plan, verdicts)
+        check_layers(design, settings, text, plan, verdicts)
+        check_settings(settings, plan, verdicts)
         check_supplies(design, masters, verdicts)
         check_flavours(design, masters, verdicts)
         orders = trace_chains(design, masters, verdicts)
