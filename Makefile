@@ -469,13 +469,34 @@ check-floorplan: $(PLACED_DEF) $(PLACED_CHAINS) $(SYNTH_NETLIST)
 	$(FLOORPLAN_CHECK) --chains $(PLACED_CHAINS) $(PLACED_DEF)
 
 # The check must refuse a layout that breaks its rules: here the placed DEF
-# with the BLER table turned upside down, and again with every spare cell
-# moved to the south-west corner of the core.
-BAD_DEF        := $(SIGNOFF_DIR)/floorplan_bad/placed.def
-BAD_SPARES_DEF := $(SIGNOFF_DIR)/floorplan_bad/spares_corner.def
+# with the BLER table turned upside down, again with every spare cell moved
+# to the south-west corner of the core, again with one pin off the level's
+# pin plan, and the placed DEF as it stands judged by the other level's
+# settings.
+FLOORPLAN_BAD_DIR = $(SIGNOFF_DIR)/floorplan_bad/$(LEVEL)
+BAD_DEF           = $(FLOORPLAN_BAD_DIR)/placed.def
+BAD_SPARES_DEF    = $(FLOORPLAN_BAD_DIR)/spares_corner.def
+BAD_PIN_DEF       = $(FLOORPLAN_BAD_DIR)/pin_moved.def
+BAD_LEVEL_LOG     = $(FLOORPLAN_BAD_DIR)/other_level.log
+
+# An APB pin in the east half of the north edge (west_east), or bit 3 of the
+# FFT output 80 nm east of its input twin (south_north)
+ifeq ($(FLOW_PLAN),south_north)
+BAD_PIN       := fft_out_data[3]
+BAD_PIN_SHIFT := 80 0
+BAD_PIN_FAULT := fft_out_data\[3\] at x [0-9.]+ um, fft_in_data\[3\] at
+else
+BAD_PIN       := apb_pwrite
+BAD_PIN_SHIFT := 150000 0
+BAD_PIN_FAULT := apb_pwrite in the east half of the north edge
+endif
+
+OTHER_LEVEL     := $(if $(filter $(TOP),$(LEVEL)),$(TOP)_ns,$(TOP))
+FLOORPLAN_OTHER  = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --netlist $(SYNTH_NETLIST) \
+  $(addprefix --settings ,$(filter-out $(LEVEL_SETTINGS),$(FLOW_SETTINGS)) flow/levels/$(OTHER_LEVEL).mk)
 
 check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
-	@mkdir -p $(dir $(BAD_DEF))
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
 	sed -E '/ fakeram7_256x32 / s/\) N ;/) S ;/' $(PLACED_DEF) > $(BAD_DEF)
 	@if cmp -s $(PLACED_DEF) $(BAD_DEF); then echo "the BLER table was not found in $(PLACED_DEF)"; exit 1; fi
 	@if $(FLOORPLAN_CHECK) $(BAD_DEF) > $(BAD_DEF).log 2>&1; then \
@@ -489,6 +510,20 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 	  echo "the floorplan check passed a bad layout"; exit 1; \
 	fi
 	@grep '^FAIL  spare_spread' $(BAD_SPARES_DEF).log | sed 's/^FAIL  /refused as it must be: /'
+	awk -v pin='$(BAD_PIN)' -v dx=$(word 1,$(BAD_PIN_SHIFT)) -v dy=$(word 2,$(BAD_PIN_SHIFT)) \
+	  '$$1 == "PINS" {pins = 1} $$1 == "END" && $$2 == "PINS" {pins = 0} pins && $$1 == "-" {hit = ($$2 == pin)} \
+	  hit && ($$2 == "FIXED" || $$2 == "PLACED") {$$4 += dx; $$5 += dy; hit = 0} {print}' $(PLACED_DEF) > $(BAD_PIN_DEF)
+	@if cmp -s $(PLACED_DEF) $(BAD_PIN_DEF); then echo "the pin $(BAD_PIN) was not found in $(PLACED_DEF)"; exit 1; fi
+	@cp $(basename $(PLACED_DEF)).spares.txt $(basename $(BAD_PIN_DEF)).spares.txt
+	@if $(FLOORPLAN_CHECK) $(BAD_PIN_DEF) > $(BAD_PIN_DEF).log 2>&1; then \
+	  echo "the floorplan check passed a bad layout"; exit 1; \
+	fi
+	@grep -E '^FAIL  pin_sides .*$(BAD_PIN_FAULT)' $(BAD_PIN_DEF).log | sed 's/^FAIL  /refused as it must be: /'
+	@if $(FLOORPLAN_OTHER) $(PLACED_DEF) > $(BAD_LEVEL_LOG) 2>&1; then \
+	  echo "the floorplan check passed $(PLACED_DEF) against the settings of $(OTHER_LEVEL)"; exit 1; \
+	fi
+	@grep -q '^FAIL  outline' $(BAD_LEVEL_LOG) || { cat $(BAD_LEVEL_LOG); echo "the outline was not refused"; exit 1; }
+	@grep '^FAIL  ' $(BAD_LEVEL_LOG) | sed 's/^FAIL  /refused as it must be ($(OTHER_LEVEL) settings): /'
 
 # The scan rules hold again on the layout after the clock trees and on the
 # routed layout, each traced against the chain list of the reordered chains.
