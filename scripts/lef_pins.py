@@ -4,11 +4,25 @@
 # =============================================================================
 
 import argparse
+import re
 import sys
+from collections import Counter, defaultdict
 from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
 HEADER = ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "DATABASE")
+
+# Preferred direction of the supply layers (0 along x, 1 along y) and the
+# edges that a strap of each direction can reach
+SUPPLY_LAYERS = ("M8", "M9")
+STRAP_AXIS = {"M8": 0, "M9": 1}
+STRAP_EDGES = {0: ("west", "east"), 1: ("south", "north")}
+# Straps that keep the inset stop at the core, 2.16 um inside the outline,
+# or a few nm past it where pdngen extends them to a via.
+SUPPLY_INSET = Decimal("2.0")
+
+PLACE_PIN = re.compile(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
+                       r"-pin_size \{(\S+) (\S+)\} -force_to_die_boundary")
 
 
 class LefError(Exception):
@@ -152,10 +166,151 @@ def read_reference(path):
     return lines
 
 
+def read_plan(path):
+    """Shapes (pin, layer, rect) that the flow's place_pin commands ask for."""
+    shapes = []
+    for line_number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = PLACE_PIN.fullmatch(text)
+        if match is None:
+            raise LefError(f"line {line_number}: unparsed: {text}")
+        name, layer = match.group(1), match.group(2)
+        try:
+            x, y, width, height = (Decimal(value) for value in match.groups()[2:])
+        except InvalidOperation:
+            raise LefError(f"line {line_number}: {name} has a place or size that is not a number")
+        corners = (x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+        shapes.append((name, layer, " ".join(f"{value.quantize(Decimal('0.001')):.3f}" for value in corners)))
+    if not shapes:
+        raise LefError("places no pin")
+    return shapes
+
+
+def longest_run(pieces):
+    """The longest stretch that abutting or overlapping pieces cover."""
+    runs = []
+    for start, end in sorted(pieces):
+        if runs and start <= runs[-1][1]:
+            runs[-1][1] = max(runs[-1][1], end)
+        else:
+            runs.append([start, end])
+    return max(runs, key=lambda run: run[1] - run[0])
+
+
+def supply_faults(rows, size, edge_layer):
+    """Supply pins on M8 and M9 only, the edge layer's straps from one edge
+    of the outline to the other, the other layer's straps inset."""
+    faults = []
+    insets = []
+    shapes = defaultdict(list)
+    for pin, _, use, _, layer, rect in rows:
+        if use in ("POWER", "GROUND"):
+            shapes[(pin, use)].append((layer, [Decimal(value) for value in rect.split()]))
+    for pin, use in sorted(set(shapes) - {("VDD", "POWER"), ("VSS", "GROUND")}):
+        faults.append(f"{pin} is a {use.lower()} pin other than VDD and VSS")
+    for pin, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        if (pin, use) not in shapes:
+            faults.append(f"no {use.lower()} pin {pin}")
+            continue
+        for layer, box in shapes[(pin, use)]:
+            if layer not in SUPPLY_LAYERS:
+                faults.append(f"{pin} has a shape on {layer} at {' '.join(f'{value:.3f}' for value in box)}")
+        for layer in SUPPLY_LAYERS:
+            axis = STRAP_AXIS[layer]
+            runs = defaultdict(list)
+            for shape_layer, box in shapes[(pin, use)]:
+                if shape_layer == layer:
+                    runs[(box[1 - axis], box[3 - axis])].append((box[axis], box[axis + 2]))
+            if not runs:
+                faults.append(f"{pin} has no {layer} shape")
+                continue
+            low_edge, high_edge = STRAP_EDGES[axis]
+            cross = "yx"[axis]
+            for (cross_low, cross_high), pieces in sorted(runs.items()):
+                where = f"{pin} {layer} strap at {cross} {cross_low:.3f} to {cross_high:.3f} um"
+                start, end = longest_run(pieces)
+                if layer == edge_layer:
+                    if start > 0:
+                        faults.append(f"{where} stops {start:.3f} um short of the {low_edge} edge")
+                    if end < size[axis]:
+                        faults.append(f"{where} stops {size[axis] - end:.3f} um short of the {high_edge} edge")
+                    continue
+                low = min(piece[0] for piece in pieces)
+                high = size[axis] - max(piece[1] for piece in pieces)
+                insets += [low, high]
+                if low < SUPPLY_INSET:
+                    faults.append(f"{where} ends {low:.3f} um from the {low_edge} edge, not {SUPPLY_INSET} or more")
+                if high < SUPPLY_INSET:
+                    faults.append(f"{where} ends {high:.3f} um from the {high_edge} edge, not {SUPPLY_INSET} or more")
+    return faults, min(insets, default=None)
+
+
+def compare_plan(arguments, rows):
+    """The signal pins of the abstract are those of the pin plan, and the
+    supply pins are the level's grid."""
+    if arguments.edge_layer not in SUPPLY_LAYERS:
+        print(f"FAIL  lef_pins: the edge layer must be one of {' '.join(SUPPLY_LAYERS)}, not {arguments.edge_layer}")
+        return 1
+    if not Path(arguments.plan).is_file():
+        print(f"FAIL  lef_pins: the pin plan {arguments.plan} does not exist")
+        return 1
+    try:
+        planned = read_plan(arguments.plan)
+    except LefError as error:
+        print(f"FAIL  lef_pins: {arguments.plan} {error}")
+        return 1
+
+    sizes = [row[5].split() for row in rows if row[0] == "MACRO" and row[2] == "SIZE"]
+    if len(sizes) != 1 or len(sizes[0]) != 3 or sizes[0][1] != "BY":
+        print(f"FAIL  lef_pins: {arguments.lef} gives no SIZE")
+        return 1
+    size = (Decimal(sizes[0][0]), Decimal(sizes[0][2]))
+
+    # signal pins
+    found = Counter((row[0], row[4], row[5]) for row in rows
+                    if row[0] not in ("MACRO", "OBS") and row[2] not in ("POWER", "GROUND"))
+    expected = Counter(planned)
+    missing = sorted((expected - found).elements())
+    extra = sorted((found - expected).elements())
+    boxes = [[Decimal(value) for value in rect.split()] for _, _, rect in planned]
+    span = (max(box[2] for box in boxes), max(box[3] for box in boxes))
+    outline_faults = []
+    if min(box[0] for box in boxes) != 0 or min(box[1] for box in boxes) != 0 or span != size:
+        outline_faults.append(f"SIZE {size[0]:.3f} BY {size[1]:.3f}, but the planned pins reach "
+                              f"x {span[0]:.3f} and y {span[1]:.3f}")
+
+    # supply pins
+    faults, inset = supply_faults(rows, size, arguments.edge_layer)
+    faults = outline_faults + faults
+
+    if not missing and not extra and not faults:
+        other = next(layer for layer in SUPPLY_LAYERS if layer != arguments.edge_layer)
+        reach = STRAP_EDGES[STRAP_AXIS[arguments.edge_layer]]
+        keep = STRAP_EDGES[STRAP_AXIS[other]]
+        print(f"pass  lef_pins: {arguments.lef} has the {len(set(name for name, _, _ in planned))} signal pins of "
+              f"{arguments.plan} at their places, layers and sizes; VDD and VSS on M8 and M9 only, "
+              f"{arguments.edge_layer} out to the {reach[0]} and {reach[1]} edges, "
+              f"{other} at least {inset:.3f} um inside the {keep[0]} and {keep[1]} edges")
+        return 0
+    for pin, layer, rect in missing[:arguments.limit]:
+        print(f"FAIL  lef_pins: missing  {pin} {layer} {rect}")
+    for pin, layer, rect in extra[:arguments.limit]:
+        print(f"FAIL  lef_pins: extra    {pin} {layer} {rect}")
+    for fault in faults[:arguments.limit]:
+        print(f"FAIL  lef_pins: {fault}")
+    print(f"FAIL  lef_pins: {arguments.lef} differs from {arguments.plan} "
+          f"({len(missing)} missing, {len(extra)} extra, {len(faults)} outline and supply faults)")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="List or compare the pins and supply shapes of a LEF abstract")
     parser.add_argument("lef")
     parser.add_argument("--reference", help="canonical list that the LEF must match")
+    parser.add_argument("--plan", help="the flow's pin plan, whose pins the LEF must hold exactly")
+    parser.add_argument("--edge-layer", help="with --plan, the supply layer whose straps reach the edges")
     parser.add_argument("--release", default="", help="release named in the written list's header")
     parser.add_argument("--limit", type=int, default=20, help="differences printed at most")
     arguments = parser.parse_args()
@@ -169,6 +324,9 @@ def main():
     except LefError as error:
         print(f"FAIL  lef_pins: {arguments.lef} {error}")
         return 1
+
+    if arguments.plan is not None:
+        return compare_plan(arguments, rows)
 
     if arguments.reference is None:
         release = f" of release {arguments.release}" if arguments.release else ""
