@@ -384,36 +384,60 @@ check-targets-bad: check-targets
 # Pins and supply shapes of the abstract
 # =============================================================================
 
-# Release 2.1 keeps the pins, supply shapes and obstructions of release 2.0
-# exactly. The reference list was written from release 2.0's abstract by
-# scripts/lef_pins.py.
-LEF_PINS_DIR       = $(CHECKS_DIR)/lef_pins
+# Level redhead_rlm keeps the pins, supply shapes and obstructions of release
+# 2.0 exactly. The reference list was written from release 2.0's abstract by
+# scripts/lef_pins.py. A later level is held to its own pin plan instead:
+# every signal pin at the place, layer and size that the plan gives, and VDD
+# and VSS on M8 and M9 only, the level's edge layer out to two edges of the
+# outline and the other layer inset.
+LEF_PINS_DIR       = $(CHECKS_DIR)/lef_pins/$(LEVEL)
+LEF_PINS_LEF      ?= $(VIEW_DIR)/$(TOP).lef
+LEF_PINS_BAD_PIN  := fft_in_data[0]
+
+ifeq ($(LEVEL),$(TOP))
 LEF_PINS_REFERENCE := tests/lef/$(TOP)_2.0.pins
-LEF_PINS_LEF       ?= $(VIEW_DIR)/$(TOP).lef
 LEF_PINS_CHECK      = $(PYTHON) scripts/lef_pins.py --reference $(LEF_PINS_REFERENCE)
 LEF_PINS_SOURCE    ?= views/$(TOP).lef
-LEF_PINS_BAD_PIN   := fft_in_data[0]
+else
+LEF_PINS_PLAN      ?= $(FLOW_DIR)/1_2_pins.tcl
+LEF_PINS_CHECK      = $(PYTHON) scripts/lef_pins.py --plan $(LEF_PINS_PLAN) --edge-layer $(PDN_EDGE_LAYER)
+LEF_PINS_SOURCE    ?= $(LEF_PINS_LEF)
+endif
+
+# A supply fault of the level: the first M9 shape of VDD dropped against the
+# reference list, or the first edge-to-edge strap of VDD on the edge layer
+# cut 2.16 um short of its first edge.
+ifeq ($(LEVEL),$(TOP))
+LEF_PINS_SUPPLY_EDIT = awk '$$1 == "PIN" && $$2 == "VDD" {pin = 1} pin && $$1 == "LAYER" {m9 = ($$2 == "M9")} \
+  pin && m9 && $$1 == "RECT" && !dropped {dropped = 1; next} $$1 == "END" && $$2 == "VDD" {pin = 0} {print}'
+LEF_PINS_SUPPLY_FAULT := ^FAIL  lef_pins: missing +VDD .* M9
+else
+LEF_PINS_SUPPLY_EDIT = awk -v layer=$(PDN_EDGE_LAYER) '$$1 == "SIZE" {size[1] = $$2; size[2] = $$4} \
+  $$1 == "PIN" && $$2 == "VDD" {pin = 1} pin && $$1 == "LAYER" {edge = ($$2 == layer); axis = (layer == "M8") ? 1 : 2} \
+  pin && edge && $$1 == "RECT" && !cut && $$(axis + 1) == 0 && $$(axis + 3) == size[axis] {$$(axis + 1) = 2.16; cut = 1} \
+  $$1 == "END" && $$2 == "VDD" {pin = 0} {print}'
+LEF_PINS_SUPPLY_FAULT := ^FAIL  lef_pins: VDD $(PDN_EDGE_LAYER) strap .* stops 2.160 um short of the (west|south) edge
+endif
 
 .PHONY: check-lef-pins check-lef-pins-bad
 check-lef-pins:
 	$(LEF_PINS_CHECK) $(LEF_PINS_LEF)
 
-# Bad copies of the committed abstract: one pin moved east by one grid step
-# (1 nm), the first M9 shape of VDD dropped, a statement the list does not
-# know, and no file at all.
+# Bad copies of the level's abstract (the committed one for redhead_rlm, the
+# built one otherwise): one pin moved east by one grid step (1 nm), the
+# supply fault above, a statement the check does not know, and no file at all.
 check-lef-pins-bad:
 	@mkdir -p $(LEF_PINS_DIR)
+	@[ -f $(LEF_PINS_SOURCE) ] || { echo "FAIL  no abstract to break: $(LEF_PINS_SOURCE) does not exist"; exit 1; }
 	awk '$$1 == "PIN" && $$2 == "$(LEF_PINS_BAD_PIN)" {pin = 1} pin && $$1 == "RECT" {$$2 += 0.001; $$4 += 0.001} \
 	  $$1 == "END" && $$2 == "$(LEF_PINS_BAD_PIN)" {pin = 0} {print}' $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/moved.lef
-	awk '$$1 == "PIN" && $$2 == "VDD" {pin = 1} pin && $$1 == "LAYER" {m9 = ($$2 == "M9")} \
-	  pin && m9 && $$1 == "RECT" && !dropped {dropped = 1; next} $$1 == "END" && $$2 == "VDD" {pin = 0} {print}' \
-	  $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/dropped.lef
+	$(LEF_PINS_SUPPLY_EDIT) $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/supply.lef
 	sed '/^  PIN VSS$$/a\    SHAPE ABUTMENT ;' $(LEF_PINS_SOURCE) > $(LEF_PINS_DIR)/unknown.lef
-	@for copy in moved dropped unknown; do \
+	@for copy in moved supply unknown; do \
 	  if cmp -s $(LEF_PINS_SOURCE) $(LEF_PINS_DIR)/$$copy.lef; then echo "FAIL  the bad copy $$copy was not made"; exit 1; fi; \
 	done
 	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/moved.lef,$(LEF_PINS_DIR)/moved.log,^FAIL  lef_pins: missing +$(subst [,\[,$(subst ],\],$(LEF_PINS_BAD_PIN))) )
-	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/dropped.lef,$(LEF_PINS_DIR)/dropped.log,^FAIL  lef_pins: missing +VDD .* M9 )
+	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/supply.lef,$(LEF_PINS_DIR)/supply.log,$(LEF_PINS_SUPPLY_FAULT))
 	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/unknown.lef,$(LEF_PINS_DIR)/unknown.log,^FAIL  lef_pins: .* unparsed: SHAPE ABUTMENT)
 	@$(call expect_failure,$(LEF_PINS_CHECK) $(LEF_PINS_DIR)/absent.lef,$(LEF_PINS_DIR)/absent.log,^FAIL  lef_pins: .*absent.lef does not exist)
 
