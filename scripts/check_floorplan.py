@@ -1075,7 +1075,7 @@ def main():
         if arguments.chains:
             check_chain_list(arguments.chains, orders, verdicts)
     elif settings.get("FLOW_PLAN") not in PLANS:
-        verdicts.judge("flow_settings", False, f"the flow's settings name no known plan (FLOW_PLAN {settings.get('FLOW_PLAN')}, "
+        verdicts.judge("flow_settings", False, f"the flow's settings name no known plan (FLOW_PLAN {settings.get('FLOW_PLAN', 'unset')}, "
                        f"known: {' '.join(PLANS)})")
     else:
         plan = PLANS[settings["FLOW_PLAN"]]
