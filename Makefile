@@ -26,6 +26,10 @@ $(error no layout settings for level $(LEVEL): $(LEVEL_SETTINGS) is missing)
 endif
 include $(LEVEL_SETTINGS)
 
+# Results of a level's own checks go to a folder of the level, so that both
+# levels can be checked side by side. redhead_rlm keeps the build folder.
+LEVEL_BUILD := $(if $(filter $(TOP),$(LEVEL)),$(BUILD),$(BUILD)/$(LEVEL))
+
 # =============================================================================
 # Design
 # =============================================================================
@@ -280,8 +284,10 @@ $(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST)
 # Placed netlist against the synthesized one, register by register, in
 # functional mode. With the proof above it ties the placed netlist to the RTL.
 # The stitched scan outputs are taken off both netlists and scan_en is held at 0.
-$(EQUIV_DIR)/place.pass: $(PLACED_NETLIST) $(EQUIV_DIR)/synth.pass
-	job=$$(realpath -m $(EQUIV_DIR)/place); rm -rf $$job; mkdir -p $$job/in; \
+EQUIV_PLACE := $(EQUIV_DIR)/$(if $(filter $(TOP),$(LEVEL)),place,place_$(LEVEL))
+
+$(EQUIV_PLACE).pass: $(PLACED_NETLIST) $(EQUIV_DIR)/synth.pass
+	job=$$(realpath -m $(EQUIV_PLACE)); rm -rf $$job; mkdir -p $$job/in; \
 	$(PYTHON) tools/remove_ports.py --top $(TOP) --port scan_out $(SYNTH_NETLIST) $$job/in/golden.v; \
 	$(PYTHON) tools/remove_ports.py --top $(TOP) --port scan_out $(PLACED_NETLIST) $$job/in/netlist.v; \
 	$(call EQUIV_JOB_NETLISTS,$$job,"TAPCELL*"); \
@@ -292,7 +298,7 @@ $(EQUIV_DIR)/place.pass: $(PLACED_NETLIST) $(EQUIV_DIR)/synth.pass
 .PHONY: equiv equiv-synth equiv-place
 equiv: equiv-synth equiv-place
 equiv-synth: $(EQUIV_DIR)/synth.pass
-equiv-place: $(EQUIV_DIR)/place.pass
+equiv-place: $(EQUIV_PLACE).pass
 
 # Each patch in tests/mutants/ plants one sign-off mutant in a copy of the RTL.
 # The copy is synthesized and its netlist proved against the RTL. A patch that
@@ -435,23 +441,49 @@ SIGNOFF_DIR := $(BUILD)/signoff
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
   --netlist $(SYNTH_NETLIST) $(addprefix --settings ,$(FLOW_SETTINGS))
 
-.PHONY: signoff signoff-quick early check-floorplan check-floorplan-bad
+.PHONY: signoff signoff-level signoff-quick early check-floorplan check-floorplan-bad
 
-# The whole run on the finished layout and views, then the checks that
-# sign-off does not make. The run's log is kept beside its folder and its
-# verdict printed.
-signoff: finish views
+# Both levels are laid out from one synthesis and signed off side by side,
+# each by its own configuration and with its own checks. The checks that
+# need only the sources run once, with redhead_rlm. Each level's log is kept
+# in the sign-off folder and its verdict lines printed.
+SIGNOFF_LEVELS := redhead_rlm redhead_rlm_ns
+
+signoff: $(SYNTH_NETLIST)
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(SIGNOFF_DIR)/failed
+	@declare -A pids; failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff   $$level (log $(SIGNOFF_DIR)/make.$$level.log)"; \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level > $(SIGNOFF_DIR)/make.$$level.log 2>&1 & pids[$$level]=$$!; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  status=0; wait $${pids[$$level]} || status=$$?; \
+	  grep -E '^(SIGNOFF|FAIL|ERROR|OPEN) ' $(SIGNOFF_DIR)/$$level.log 2>/dev/null | sed "s/^/$$level  /" || true; \
+	  grep -E '^(FAIL|refused as it must be|PASS  the check refused)' $(SIGNOFF_DIR)/make.$$level.log | sed "s/^/$$level  /" | grep -c . \
+	    | sed "s/^/$$level  own check lines: /"; \
+	  if [ $$status -eq 0 ]; then echo "pass  $$level: sign-off and every own check"; \
+	  else echo "FAIL  $$level ($(SIGNOFF_DIR)/make.$$level.log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# One level: the whole sign-off run on its finished layout and views, then
+# the checks that sign-off does not make.
+LEVEL_FAILED := $(SIGNOFF_DIR)/failed.$(LEVEL)
+
+signoff-level: finish views
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(LEVEL_FAILED)
 	@echo "signoff   $(SIGNOFF_CONFIG)"
-	@$(SIGNOFF) --out $(SIGNOFF_DIR)/$(LEVEL) > $(SIGNOFF_DIR)/$(LEVEL).log 2>&1 || touch $(SIGNOFF_DIR)/failed; \
+	@$(SIGNOFF) --out $(SIGNOFF_DIR)/$(LEVEL) > $(SIGNOFF_DIR)/$(LEVEL).log 2>&1 || touch $(LEVEL_FAILED); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$(LEVEL).log || true
-	$(FLOORPLAN_CHECK) --chains $(PLACED_CHAINS) $(PLACED_DEF) || touch $(SIGNOFF_DIR)/failed
-	$(MAKE) --no-print-directory check-chains check-chains-bad || touch $(SIGNOFF_DIR)/failed
-	$(MAKE) --no-print-directory checks checks-bad || touch $(SIGNOFF_DIR)/failed
-	$(MAKE) --no-print-directory views-sdc-bad eco-wiring eco-wiring-bad bench-bad || touch $(SIGNOFF_DIR)/failed
-	$(MAKE) --no-print-directory top-trial top-trial-bad || touch $(SIGNOFF_DIR)/failed
-	@[ ! -e $(SIGNOFF_DIR)/failed ]
+	$(FLOORPLAN_CHECK) --chains $(PLACED_CHAINS) $(PLACED_DEF) || touch $(LEVEL_FAILED)
+	$(MAKE) --no-print-directory check-floorplan-bad check-chains check-chains-bad || touch $(LEVEL_FAILED)
+	$(MAKE) --no-print-directory checks-level checks-level-bad views-sdc-bad || touch $(LEVEL_FAILED)
+ifeq ($(LEVEL),$(TOP))
+	$(MAKE) --no-print-directory checks-source checks-source-bad eco-wiring eco-wiring-bad bench-bad || touch $(LEVEL_FAILED)
+endif
+	$(MAKE) --no-print-directory top-trial top-trial-bad || touch $(LEVEL_FAILED)
+	@[ ! -e $(LEVEL_FAILED) ]
 
 # the checks that need only the sources; coverage joins at RTL freeze
 # Reference model checks: arithmetic, mapping and the committed cases
@@ -463,7 +495,7 @@ signoff-quick:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/quick
 
 early: $(PLACED_DEF)
-	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early/$(LEVEL)
 
 check-floorplan: $(PLACED_DEF) $(PLACED_CHAINS) $(SYNTH_NETLIST)
 	$(FLOORPLAN_CHECK) --chains $(PLACED_CHAINS) $(PLACED_DEF)
@@ -532,7 +564,7 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 # one flop of chain 5 taken off its chain.
 CHAIN_CHECK   = $(FLOORPLAN_CHECK) --only scan --chains $(ORDERED_CHAINS)
 CHAIN_BREAK   = $(PYTHON) tests/cases/bad_scan/break_chain_def.py --chains $(ORDERED_CHAINS)
-CHAIN_BAD_DIR = $(SIGNOFF_DIR)/chains_bad
+CHAIN_BAD_DIR = $(SIGNOFF_DIR)/chains_bad/$(LEVEL)
 
 # $(call chain_refused,DEF,rule and figure)
 chain_refused = if $(CHAIN_CHECK) $(1) > $(1).log 2>&1; then \
@@ -573,7 +605,7 @@ check-chains-routed-bad: $(ROUTED_DEF) $(ORDERED_CHAINS) $(SYNTH_NETLIST)
 # fails. The block's own models are within 0.6 ps of it (run r20), and a
 # model of the other corner was off by 26 ps or more on 16 of the 18 compared
 # arcs.
-TOP_TRIAL_DIR       ?= $(BUILD)/top_trial
+TOP_TRIAL_DIR       ?= $(LEVEL_BUILD)/top_trial
 TOP_TRIAL_LEF       ?= views/$(LEVEL).lef
 TOP_TRIAL_SLOW_LIB  ?= views/$(LEVEL)_slow.lib
 TOP_TRIAL_FAST_LIB  ?= views/$(LEVEL)_fast.lib
@@ -702,7 +734,7 @@ top-trial-drc:
 # res_ready wire taken away), a small GDS with two M9 straps 0.5 um apart for
 # the DRC summary and a fast model that holds the slow corner's figures. The
 # bad copies are made from the layout of make top-trial-layout.
-TOP_TRIAL_BAD_DIR := $(BUILD)/top_trial_bad
+TOP_TRIAL_BAD_DIR := $(LEVEL_BUILD)/top_trial_bad
 TOP_TRIAL_BAD_PIN := fft_in_data[0]
 
 # $(call top_trial_refused,log,case,expected FAIL line)
@@ -772,30 +804,36 @@ top-trial-bad:
 # =============================================================================
 
 # Each step runs on its own; a step whose prerequisite failed is counted as
-# failed without running.
+# failed without running. A step LEVEL/target runs for that level. The
+# checks of the sources run once, the layout steps for both levels.
+NS := redhead_rlm_ns
 CI_STEPS := model-test model-cases model-cases-bad signoff-quick place equiv-place early check-floorplan check-floorplan-bad \
-  check-chains-cts check-chains-cts-bad
+  check-chains-cts check-chains-cts-bad $(NS)/place $(NS)/equiv-place $(NS)/early $(NS)/check-floorplan \
+  $(NS)/check-floorplan-bad
 CI_NEEDS := equiv-place:place early:place check-floorplan:place check-floorplan-bad:place \
-  check-chains-cts:place check-chains-cts-bad:place
+  check-chains-cts:place check-chains-cts-bad:place $(NS)/equiv-place:$(NS)/place $(NS)/early:$(NS)/place \
+  $(NS)/check-floorplan:$(NS)/place $(NS)/check-floorplan-bad:$(NS)/place
 
 .PHONY: ci test
 ci test:
 	@mkdir -p $(SIGNOFF_DIR)
-	@passed=0; failed=0; failed_steps=" "; \
+	@passed=0; failed=0; failed_steps=" "; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  need=""; \
 	  for pair in $(CI_NEEDS); do [ "$${pair%%:*}" = "$$step" ] && need="$${pair#*:}"; done; \
 	  if [ -n "$$need" ] && [[ "$$failed_steps" == *" $$need "* ]]; then \
 	    echo "FAIL  $$step (not run: $$need failed)"; failed=$$((failed + 1)); failed_steps="$$failed_steps$$step "; continue; \
 	  fi; \
+	  level=$(TOP); target=$$step; \
+	  if [[ "$$step" == */* ]]; then level=$${step%%/*}; target=$${step#*/}; fi; \
 	  echo "----  $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory LEVEL=$$level $$target; then \
 	    echo "pass  $$step"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL  $$step"; failed=$$((failed + 1)); failed_steps="$$failed_steps$$step "; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
 .PHONY: clean

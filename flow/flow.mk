@@ -600,7 +600,7 @@ views-update: $(addprefix $(FLOW_DIR)/views/,$(VIEW_COMMITTED))
 # The read must refuse copies of the functional SDC that source the
 # sign-off helper, that leave the clk arrival as a call, and that leave the
 # result outputs without a budget.
-VIEW_SDC_BAD_DIR := $(BUILD)/views_sdc_bad
+VIEW_SDC_BAD_DIR := $(LEVEL_BUILD)/views_sdc_bad
 VIEW_SDC_BAD     := sourced:'sources /opt/signoff/sdc.tcl' \
                     arrival_call:'invalid command name "at_mean_arrival"' \
                     result_open:'^res_valid \(unconstrained endpoint'

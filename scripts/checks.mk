@@ -6,7 +6,7 @@
 # check has a -bad twin that runs it on a broken input from tests/cases/bad_*
 # and passes only when the check refuses that input.
 
-CHECKS_DIR  ?= $(BUILD)/checks
+CHECKS_DIR  ?= $(LEVEL_BUILD)/checks
 CHECK_LIBS   = $(SLOW_LIBS) $(MACRO_LIBS)
 CHECK_CASES := tests/cases
 
@@ -20,11 +20,20 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  the check passe
   grep -E '$(3)' $(2) || { cat $(2); echo "FAIL  the check failed for another reason ($(2))"; exit 1; }; \
   echo "PASS  the check refused the bad input"
 
-.PHONY: checks checks-bad
-checks: check-latency check-depth check-vt-share check-xcheck check-clocks check-scan check-scan-routed \
-  check-scan-write check-scan-capture check-targets check-lef-pins check-stage-stamps
-checks-bad: check-latency-bad check-depth-bad check-vt-share-bad check-xcheck-bad check-clocks-bad check-scan-bad \
-  check-scan-routed-bad check-scan-write-bad check-scan-capture-bad check-targets-bad check-lef-pins-bad check-stage-stamps-bad
+# Checks of the sources, the synthesized netlist and the flow's own rules
+# are made once. Checks of a layout are made for each level (make
+# LEVEL=redhead_rlm_ns checks-level).
+SOURCE_CHECKS := check-latency check-depth check-xcheck check-stage-stamps
+LEVEL_CHECKS  := check-vt-share check-clocks check-scan check-scan-routed check-scan-write check-scan-capture \
+  check-targets check-lef-pins $(if $(filter $(TOP),$(LEVEL)),check-def-digest,check-ir-edges)
+
+.PHONY: checks checks-bad checks-source checks-source-bad checks-level checks-level-bad
+checks: checks-source checks-level
+checks-bad: checks-source-bad checks-level-bad
+checks-source: $(SOURCE_CHECKS)
+checks-source-bad: $(addsuffix -bad,$(SOURCE_CHECKS))
+checks-level: $(LEVEL_CHECKS)
+checks-level-bad: $(addsuffix -bad,$(LEVEL_CHECKS))
 
 # =============================================================================
 # Bank-to-lane latency in simulation
@@ -299,7 +308,7 @@ check-scan-capture-bad:
 # Timed on sign-off's own parasitics of the routed layout, one session for
 # each mode and corner. PATHS_SIGNOFF may name another sign-off run of the
 # same layout.
-PATHS_DIR         = $(BUILD)/paths
+PATHS_DIR         = $(LEVEL_BUILD)/paths
 PATHS_SIGNOFF    ?= $(SIGNOFF_DIR)/$(LEVEL)
 PATHS_PARASITICS ?= $(PATHS_SIGNOFF)/parasitics
 PATHS_DEF        ?= $(ROUTED_DEF)
@@ -326,7 +335,7 @@ path-groups:
 # =============================================================================
 # Cell growth from synthesis to the routed layout
 # =============================================================================
-CELLS_DIR = $(BUILD)/cells
+CELLS_DIR = $(LEVEL_BUILD)/cells
 
 .PHONY: cell-growth
 cell-growth:
@@ -474,3 +483,56 @@ check-stage-stamps-bad:
 	@$(call expect_failure,$(call stage_stamps_run,$(STAGE_STAMPS_DIR)/bad,tests/stage_stamps/hold_by_date.sed), \
 	  $(STAGE_STAMPS_DIR)/bad.log,^FAIL  stage_stamps: touching the flow scripts reruns .*5_3_hold)
 	@rm -rf $(STAGE_STAMPS_DIR)/bad/project
+
+# =============================================================================
+# Routed layout of release 2.1
+# =============================================================================
+
+# The flow takes a level since release 2.2, and redhead_rlm must still give
+# the routed DEF of release 2.1 byte for byte. The bad input is that DEF with
+# one placement moved by one database unit.
+DEF_DIGEST_DIR       = $(CHECKS_DIR)/def_digest
+DEF_DIGEST_REFERENCE := tests/layout/$(TOP)_2.1.sha256
+
+# $(call def_digest,DEF)
+def_digest = ( [ -f $(1) ] || { echo "FAIL  def_digest: $(1) does not exist"; exit 1; }; \
+  expected=$$(grep -v '^\#' $(DEF_DIGEST_REFERENCE) | awk 'NF == 2 {print $$1}'); \
+  [ -n "$$expected" ] || { echo "FAIL  def_digest: no digest in $(DEF_DIGEST_REFERENCE)"; exit 1; }; \
+  actual=$$(sha256sum $(1) | cut -c1-64); \
+  if [ "$$actual" = "$$expected" ]; then echo "pass  def_digest: $(1) is the routed DEF of release 2.1 ($$actual)"; \
+  else echo "FAIL  def_digest: $(1) has sha256 $$actual, release 2.1 has $$expected"; exit 1; fi )
+
+.PHONY: check-def-digest check-def-digest-bad
+check-def-digest:
+	@$(call def_digest,$(ROUTED_DEF))
+
+check-def-digest-bad:
+	@mkdir -p $(DEF_DIGEST_DIR)
+	awk '!moved && match($$0, /PLACED \( -?[0-9]+ /) { split(substr($$0, RSTART, RLENGTH), place, " "); \
+	  $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " place[3] + 1 " " substr($$0, RSTART + RLENGTH); moved = 1 } {print}' \
+	  $(ROUTED_DEF) > $(DEF_DIGEST_DIR)/moved.def
+	@if cmp -s $(ROUTED_DEF) $(DEF_DIGEST_DIR)/moved.def; then echo "FAIL  the bad copy was not made"; exit 1; fi
+	@$(call expect_failure,$(call def_digest,$(DEF_DIGEST_DIR)/moved.def),$(DEF_DIGEST_DIR)/moved.log,^FAIL  def_digest: .* has sha256)
+
+# =============================================================================
+# Static drop with the supply fed at the strap ends
+# =============================================================================
+
+# The parent of redhead_rlm_ns feeds the block only at the M8 strap ends on
+# its west and east edges, and the 2% limit covers the drop in both levels.
+# The block takes at most 1.5% of it at the planned 51 mW, which leaves the
+# parent 0.5%. The bad input is the report with the VDD drop raised to 2%.
+IR_EDGES_DIR    = $(CHECKS_DIR)/ir_edges
+IR_EDGES_REPORT = $(FLOW_REPORTS)/6_final.edges.ir.rpt
+IR_EDGES_CHECK  = $(PYTHON) scripts/check_ir_edges.py --max-pct 1.5
+
+.PHONY: check-ir-edges check-ir-edges-bad
+check-ir-edges: $(IR_EDGES_REPORT)
+	$(IR_EDGES_CHECK) $(IR_EDGES_REPORT)
+
+check-ir-edges-bad: $(IR_EDGES_REPORT)
+	@mkdir -p $(IR_EDGES_DIR)
+	awk '/^Net / {net = $$3} net == "VDD" && /^Percentage drop/ {$$0 = "Percentage drop  : 2.00 %"} {print}' \
+	  $(IR_EDGES_REPORT) > $(IR_EDGES_DIR)/raised.rpt
+	@if cmp -s $(IR_EDGES_REPORT) $(IR_EDGES_DIR)/raised.rpt; then echo "FAIL  the bad copy was not made"; exit 1; fi
+	@$(call expect_failure,$(IR_EDGES_CHECK) $(IR_EDGES_DIR)/raised.rpt,$(IR_EDGES_DIR)/raised.log,^FAIL  ir_edges: VDD .* 2.00%)
