@@ -2,7 +2,7 @@
 Redhead-RLM block specification
 ===============================
 
-This specification is at revision 2.1, the source of release 2.1. The revisions are listed below, and the text that
+This specification is at revision 2.2, the source of releases 2.1 and 2.2. The revisions are listed below, and the text that
 a revision changed names it.
 
 ======== ======== ==========================================================================================
@@ -17,6 +17,9 @@ Revision Release  Change
 2.1      2.1      ``clk`` runs at 833 ps (1.2 GHz), with the budgets of section 9 at that period. The result
                   stream leaves through two output registers and a 2:1 multiplexer (section 9). The arithmetic,
                   the ports and every stated latency are those of revision 2.0.
+2.2      2.2      Section 8.5 adds the level ``redhead_rlm_ns``, the same netlist in an outline turned for a
+                  parent whose FFT lies south of the block. The RTL, the ports, the registers and every stated
+                  latency are those of revision 2.1.
 ======== ======== ==========================================================================================
 
 1. Design
@@ -482,6 +485,83 @@ spare, so the placed netlist still pairs register for register with the synthesi
 gates and their tie cells are dont_touch. Spare flip-flops are not, because the clock tree builder must connect
 their clock pins and refuses a dont_touch instance. The spare cells and their rules are given in the Redhead-RLM
 integration notes, section 7.
+
+8.5 Level redhead_rlm_ns
+------------------------
+
+The level ``redhead_rlm_ns`` lays the synthesized netlist of ``redhead_rlm`` out again for a parent whose FFT lies
+south of the block, whose PDSCH demodulator lies north of it and whose L1 controller lies to the east. Only the
+physical design differs: outline, pins, macro places, power grid, clock tree, scan order and repair. The
+constraints, the budgets of section 9 and every latency are those of ``redhead_rlm``, and sections 8.1 to 8.4 stay
+the plan of that level. Each level's outline and pin sides are its own targets, and the project's floorplan check
+holds each level to its own plan. The outline of both levels is compared below.
+
+====================== ================================== ==================================================
+Item                   ``redhead_rlm``                    ``redhead_rlm_ns``
+====================== ================================== ==================================================
+Die                    202.5 x 162.0 um, aspect 1.25      162.0 x 202.5 um, aspect 0.80
+Core                   198.18 x 157.68 um                 157.68 x 198.18 um, 734 rows
+``fft_in_*``           west edge, M4 and M6               south edge, M5 and M7
+``fft_out_*``          east edge, M4 and M6               north edge, M5 and M7
+FFT pin order          bit i of both buses at the same y  bit i of both buses at the same x, bit 0 to the west
+``apb_*``, ``pclk``,   north edge, west half              east edge, south half
+``presetn``
+``clk``, ``rst_n``     north edge, middle                 east edge, middle
+``res_*``              north edge, east half              east edge, north half
+``scan_*``             south edge                         west edge, beside the south and north bands
+====================== ================================== ==================================================
+
+Both cores hold the same 31,249 um2, so the synthesized cells and the macros give the same 46.3%. The height of
+the turned core is no multiple of the 2.16 um period, so the BLER table stands 0.036 um below the core's top edge,
+where its lower edge falls on the M4 track period and its pins on tracks.
+
+The bank block of ``redhead_rlm`` already takes write data from the south and sends read data north, which is the
+direction of the FFT bus in this level, so it is kept as it is and placed flush with the west core edge. The
+regions follow the data flow from south to north.
+
+=========================== ==============================================================================
+Region                      Contents
+=========================== ==============================================================================
+South band, 38.9 um tall    first pass-through stage along the south pins, the estimator, and the write
+                            corridor feeding channels A and B from below
+Bank block (west)           banks and channels as in section 8.2, x 2.16 to 109.04 um, y 41.04 to 125.52 um
+Lanes (north band)          lanes 0, 1, 4, 5 above channel A and 2, 3, 6, 7 above channel B
+FFT stage 2                 along the north pins
+Accumulators, candidate     north-east, east of the lanes and beside the ``res_*`` pins
+engine, result output
+BLER table                  flush with the east core edge in the north-east corner, R0, pins facing west
+Control                     east column beside the bank block, south half, beside the APB pins
+=========================== ==============================================================================
+
+The 528 pass-through wires run from south to north. The FFT pins lie within the x span of the bank block, 2 um
+inside each end, and the wires cross the banks on M7, where no power strap is placed. The channels keep their M7
+straps, which feed the channel registers. The scan ports lie on the west edge beside the south and north bands,
+since the bank block leaves only M6 at the west edge between them.
+
+The FFT neighbours abut the north and south edges, so the M8 straps run out to the west and east die edges, where
+the parent joins the supplies, and the M9 straps keep the core's inset. The parent can feed the block only at those
+strap ends, which adds the series path along M8 to the drop of section 8.3. The M8 straps are therefore doubled and
+widened, as given below, and the other straps are those of section 8.3.
+
+====== =========== ========= ==============================================
+Layer  Width (um)  Pitch     Use
+====== =========== ========= ==============================================
+M7     0.544       10.80 um  vertical straps, in the channels but not over the banks
+M8     1.700       5.40 um   horizontal mesh and supply pins, out to the west and east edges, 1 um apart
+M9     1.600       10.80 um  vertical mesh and supply pins, 2.16 um inside the north and south edges
+====== =========== ========= ==============================================
+
+M8 allows no strap wider than 2 um, and straps of the block's length need 1 um of space, so two straps of each net
+in every 10.8 um leave 1.7 um for each. With the supply entering only at the M8 strap ends, at the
+planned 51 mW, the block drops 8.9 mV (1.42%) on VDD and 9.0 mV (1.42%) on VSS (run r28). The project's own check
+holds this drop to 1.5% of the supply, which leaves 0.5% (3.2 mV) of the 2% to the parent's grid up to the strap
+ends. The sign-off figure, with the supply spread over the M9 pins, is given in the README.
+
+``clk`` enters at the middle of the east edge, so the root of the tree moves there. The port budgets still count
+from the mean clock arrival at the registers, so a parent sees the same budgets at both levels. The SRAM clock
+gates are fed from the ungated tree and drive their pins through a buffer, as in ``redhead_rlm``. The scan chains
+are stitched after placement in strips from south to north, each strip running east and back west, so that both
+ends lie near the scan ports on the west edge, and are reordered by clock leaf after the tree.
 
 9. Timing budgets
 =================

@@ -659,5 +659,8 @@ $(PICTURE_DIR)/layout_density.png: $(STAMPS)/picture.density.sha
 .PHONY: pictures doc-pictures
 pictures: $(addprefix $(PICTURE_DIR)/,$(DOC_PICTURES))
 
+# A level's pictures carry the end of its name (layout_ns.png for
+# redhead_rlm_ns).
 doc-pictures: pictures
-	cp $(addprefix $(PICTURE_DIR)/,$(DOC_PICTURES)) doc/
+	@for picture in $(DOC_PICTURES); do \
+	  cp -v $(PICTURE_DIR)/$$picture doc/$${picture/layout/layout$(patsubst $(TOP)%,%,$(LEVEL))}; done
