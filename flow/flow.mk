@@ -462,14 +462,14 @@ view_stage = echo "views     $(1) $(3)"; mkdir -p $(1)/logs; \
 # The SDC of each mode is written with the clock arrivals of its layout
 # resolved and then read by OpenSTA alone at each corner. The read fails on a
 # sourced file, an unknown command or object, a port left unconstrained, or a
-# figure more than VIEW_SDC_TOLERANCE ps from the project's own timing of the
-# layout. The two timers differ by up to 3 ps at FF on the res_ready path of
-# release 1.0, in the delay of one RVT cell. In release 2.1 the worst FF setup
-# path is an output budget (read_sel_q to res_data, 171 ps), whose capture
-# counts from the reference register's early arrival: the project's timing
-# puts it 10.6 ps earlier than the stand-alone read and 18.5 ps earlier than
-# sign-off does, so the bound is 12 ps.
-VIEW_SDC_TOLERANCE ?= 12
+# setup WNS, TNS or hold WNS more than VIEW_SDC_TOLERANCE ps from the
+# project's own timing of the layout at that corner. The project's timing
+# counts each port budget from the reference register's late arrival for
+# setup and its early arrival for hold, as OpenSTA and sign-off do, so only
+# the delay calculation of the two timers is left: under 1 ps on release 2.1,
+# and up to 3 ps at FF on the res_ready path of release 1.0, in the delay of
+# one RVT cell.
+VIEW_SDC_TOLERANCE ?= 5
 
 # $(call view_sdc_run,layout folder,mode,corner,SDC file,log)
 view_sdc_run = PLATFORM_DIR='$(PLATFORM_DIR)' READ_DESIGN=$(TOP) READ_VIEWS='$(1)/views' READ_SDC="$(4)" \
