@@ -150,14 +150,50 @@ shift  FF     +833.18, 0, +7.44             +833.1, 0, +7.4
 On the release 1.1 layout (run r16) the read gave the same figures, but +257.28 ps for the FF setup slack of the
 functional mode. On the release 2.0 layout (run r21) it gave +25.16, 0, +25.99 and +232.47, 0, +9.35 in the
 functional mode at SS and FF, and +723.92, 0, +25.99 and +833.40, 0, +9.35 in shift, against the project's own
-+23.0, 0, +26.0, +232.4, 0, +9.3, +723.6, 0, +26.0 and +833.3, 0, +9.3. The largest difference, 2.0 ps in the FF setup slack of the functional mode, is on the path from
-``res_ready``.
-The project's own timing takes its reference registers before the parasitics are read, and its ``clk`` register
-arrives 0.9 ps earlier at FF than the one of the delivered file. OpenSTA also gives the RVT cell
-``OA331x1_ASAP7_75t_R`` on that path 49.9 ps, where the project's timer gives 52.7 ps, because the project's
-timer takes two of its inputs on one net as switching together (section 1.2). ``make views-sdc-bad`` sees
-the read refuse a copy that sources ``/opt/signoff/sdc.tcl``, a copy that leaves the ``clk`` arrival as a call of
-``at_mean_arrival``, and a copy without budgets on the result outputs.
++23.0, 0, +26.0, +232.4, 0, +9.3, +723.6, 0, +26.0 and +833.3, 0, +9.3. The largest difference, 2.0 ps in the
+FF setup slack of the functional mode, is on the path from ``res_ready``. On that layout the project's own timing
+still took its reference registers before the parasitics were read, and its ``clk`` register arrived 0.9 ps earlier
+at FF than the one of the delivered file. OpenSTA also gives the RVT cell ``OA331x1_ASAP7_75t_R`` on that path
+49.9 ps, where the router's timer gives 52.7 ps, because the router's timer takes two of its inputs on one net as
+switching together (section 1.2).
+
+Timers differ in the arrival that they take at a reference pin. OpenSTA, and with it sign-off, counts a budget from
+the reference register's late arrival for setup and its early arrival for hold, and gives no credit for the clock
+path that this register shares with the register at the other end of the path. The router's timer reads an input
+budget the same way, but takes the reference register of an output budget as a capturing clock: the early arrival
+for setup and the late one for hold, each with credit for the shared path. In release 2.1 this put ``res_data`` 16.7 ps
+lower at FF in the project's timing than in the read, over the 5 ps of the check. Since then the project's timing
+sets every budget at each corner as a plain delay from the arrival that OpenSTA takes, so that it reads the ports as
+sign-off does (run r27). On the 2.1 layout the read gave +15.44, 0, +25.41 and +181.58, 0, +8.32 in the functional
+mode at SS and FF, and +606.69, 0, +25.41 and +720.64, 0, +8.32 in shift, against the project's own +14.6, 0,
++25.3, +181.2, 0, +8.4, +606.4, 0, +25.3 and +720.5, 0, +8.4.
+
+A parent's timer reads the ``res_*`` ports of the delivered ``func.sdc`` as listed below, in ps, on the 2.1 layout
+with the delivered netlist and SPEF. The first column is the stand-alone read in OpenSTA. The second is the router's
+timer on the same files, and stands for any timer that takes the reference register as the capturing clock of an
+output. Both meet. A timer of the second kind reads the outputs about 30 ps lower at SS and 17 ps lower at FF, and
+``res_ready`` within 0.6 ps of OpenSTA. Sign-off, which picks its reference register at each corner on its own extraction, reads
++189.5 ps on ``res_data`` and +183.5 ps from ``res_ready`` at FF.
+
+=========================== ===== ====== ========================= ==========================
+Port                        Check Corner Late reference, no credit Reference as capture clock
+=========================== ===== ====== ========================= ==========================
+``res_data``                setup SS     +51.9                     +21.6
+``res_data``                setup FF     +187.8                    +171.0
+``res_data``                hold  SS     +134.0                    +103.4
+``res_data``                hold  FF     +61.6                     +44.9
+``res_valid``, ``res_last`` setup SS     +63.8                     +33.5
+``res_valid``, ``res_last`` setup FF     +192.2                    +175.3
+``res_valid``, ``res_last`` hold  SS     +166.5                    +136.4
+``res_valid``, ``res_last`` hold  FF     +81.4                     +64.7
+``res_ready``               setup SS     +29.3                     +28.7
+``res_ready``               setup FF     +181.6                    +181.2
+``res_ready``               hold  SS     +72.0                     +72.0
+``res_ready``               hold  FF     +27.2                     +27.3
+=========================== ===== ====== ========================= ==========================
+
+``make views-sdc-bad`` sees the read refuse a copy that sources ``/opt/signoff/sdc.tcl``, a copy that leaves the
+``clk`` arrival as a call of ``at_mean_arrival``, and a copy without budgets on the result outputs.
 
 1.4 Checks on the views
 -----------------------
@@ -212,9 +248,9 @@ and was not run on each view is listed below.
      - none beyond the rebuild
      - a comparison with the parasitics that sign-off extracts for itself
    * - SDC
-     - the stand-alone read of section 1.3 in OpenSTA, at both corners. Sign-off times the constraints of
-       constraints/, from which the files are made.
-     - a read in another timer than OpenSTA
+     - the stand-alone read of section 1.3 in OpenSTA, at both corners, and the ``res_*`` ports of ``func.sdc`` in
+       the router's timer (run r27). Sign-off times the constraints of constraints/, from which the files are made.
+     - a full read in another timer than OpenSTA
 
 2. Placement at the top
 =======================
