@@ -329,3 +329,15 @@ tree just before the commit named, which holds the same files.
      - 10,606
      - release 2.1: SIGNOFF PASS with 30 checks and the record, own checks and 33 bad inputs pass, release run PASS,
        CI 11 of 11; the layout repeated r24 exactly; see r25_release_2.1.rst
+   * - r27
+     - f9464d4, flow of 4b040c5
+     - routed, views and stand-alone SDC reads; sign-off slack group only
+     - +14.6
+     - 0
+     - +8.4
+     - not recorded
+     - not run
+     - 10,606
+     - the project's timing counts each port budget from the reference register's arrival as sign-off does; FF setup
+       WNS +181.2 ps (was +171.0 on ``res_data``), stand-alone read within 0.8 ps, bound back to 5 ps; layout
+       unchanged; see r27_sdc_read.rst
