@@ -13,7 +13,8 @@ review of release 1.1 (commit 862c644), which also found that the ID register re
 1.1. The source of release 2.0 gives ID 0x524C4D02, which the bench checks in runs ``regs`` and ``workload``. Rows
 2.0-R15 to 2.0-R19 come from the review of the plan for release 2.0 (power and area recovery), whose numbering
 continues from the first review, so 2.0-R15 is not R15. Rows 2.1-R20 to 2.1-R23 come from the review of the plan for
-release 2.1 (the 1.2 GHz speed grade) in the same way. The status column gives the final state of each finding
+release 2.1 (the 1.2 GHz speed grade) in the same way, and rows 2.2-R24 to 2.2-R27 from the review of the plan for
+release 2.2 (the north-south level ``redhead_rlm_ns``). The status column gives the final state of each finding
 with the run that covers it.
 
 2. Findings
@@ -310,3 +311,47 @@ The table below lists every finding.
      - the locked flag_missing and ``reset_clk`` runs
      - met: the lane's extra stage adds one edge for a valid evaluation and none on the sweep's path, which still
        first misses at step -15 (18 edges); ``res_valid`` still clears at the third edge; both runs pass (run r24)
+   * - 2.2-R24
+     - The first floorplan put the accumulators, candidate engine and result output in a column beside the bank
+       block (y about 40 to 124 um), south of both the lanes (y about 124 to 198 um) and the ``res_*`` pins on the
+       north half of the east edge. The lanes' sums grew from about 120 and 65 um to about 184 and 131 um, on paths
+       that missed by 71 to 76 ps at 833 ps before their stages were added, and the result output lay up to 140 um
+       from its pins with 335 ps inside the block.
+     - medium
+     - The accumulators, candidate engine and result output go to the north-east, east of the lanes and beside the
+       ``res_*`` pins, the BLER table flush east in the north half, and the control unit in the column beside the
+       bank block near the APB pins.
+     - placed timing by unit of the derivative; sign-off slack on the ``res_`` ports at SS
+     - met: at placement 9 endpoints failed (``u_cand.index_q`` at -23.9 ps, as in release 2.1, and one in
+       ``u_accum`` at -2.5 ps), none after repair; routed setup +15.5 ps at SS (runs r28 and r29)
+   * - 2.2-R25
+     - The statement of work fixes the FFT bus on the west and east edges, APB and results on the north edge and
+       the long side west to east. Holding the derivative to those sides fails the pin-side check on about 1,200
+       pins, and editing them silently would change the targets of ``redhead_rlm``.
+     - medium
+     - The derivative's outline and pin sides are its own specification (block specification, section 8.5). The
+       targets of section 8 stay those of ``redhead_rlm``, its limits file carries the derivative's aspect, and the
+       floorplan check holds each level to its own plan.
+     - ``make check-floorplan`` and ``check-floorplan-bad`` on both levels' placed DEFs
+     - met: 23 of 23 rules on each level, 1,241 signal pins on their planned edges; each level's DEF judged against
+       the other's settings is refused on outline, keep-out, pin sides and strap edges (run r28)
+   * - 2.2-R26
+     - The parent can feed the derivative only at the strap ends on its west and east edges. A drop computed with
+       the supply spread over the whole mesh leaves out the series path from those edges, while the 2% is shared
+       with the levels above (about 74 mA per rail at 52 mW and 0.7 V).
+     - medium
+     - The drop is also computed with the supply entering at the west and east strap ends alone, the grid is sized
+       for it, and the integration notes give the parent the share of 2% that is left.
+     - sign-off ``ir`` of the derivative; ``make ir-edges`` and ``check-ir-edges``
+     - met: the turned grid of 2.1 dropped 2.7% fed at the edges; with twice the M8 straps, 1.7 um wide, the drop
+       is 1.42%, held to 1.5% by the check, which leaves the parent 0.5% (run r28); sign-off ``ir`` passes (run r29)
+   * - 2.2-R27
+     - A single flow with per-level settings changes the scripts from which ``redhead_rlm`` is rebuilt, so the
+       layout signed off at 2.2 may not be the one released as 2.1. An RTL change for the derivative would also
+       ship a new netlist under 2.1's ID value.
+     - medium
+     - Every command of ``redhead_rlm`` stays as it was, and its rebuilt routed DEF digest and views equal release
+       2.1's. The RTL does not change in 2.2.
+     - ``make check-def-digest`` in ``make signoff``; sign-off ``rebuilt``
+     - met: the clean build of f9464d4 and the two-level flow give the same routed DEF (sha256 67fbd2fe...) and the
+       same views (run r28); no file of rtl/ changed

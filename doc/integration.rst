@@ -708,3 +708,109 @@ The parent must take the new Liberty models and SDC and time the block at 833 ps
 spread of the arrivals given in section 3.1 are those of release 2.0, and the models of 2.1 carry the new ones.
 The 2.1 layout was not timed at 941 ps.
 
+
+9. Level redhead_rlm_ns
+=======================
+
+``redhead_rlm_ns`` is the netlist of release 2.1 laid out for a parent whose FFT lies south of the block, whose
+PDSCH demodulator lies north of it and whose L1 controller lies to the east (Redhead-RLM block specification,
+section 8.5). Its function, ID value (0x524C4D02), register map, constraints, budgets and every stated latency are
+those of release 2.1. Sections 1 to 8 apply to it, with the outline, pins, supply joints, clock entry and views
+below. The figures of this section are those of run r29 unless a row names another.
+
+9.1 Views
+---------
+
+The views of this level are committed in views/ under the level's name and built by ``make LEVEL=redhead_rlm_ns
+views`` into build/flow_ns/views, where they keep the names of section 1.1. The macro in every view is named
+``redhead_rlm``, so a parent that uses one level at a time changes only the files it reads.
+
+============ ================================== ===============================================
+View         Committed file                     Built file
+============ ================================== ===============================================
+LEF          ``views/redhead_rlm_ns.lef``       ``build/flow_ns/views/redhead_rlm.lef``
+Liberty, SS  ``views/redhead_rlm_ns_slow.lib``  ``build/flow_ns/views/redhead_rlm_slow.lib``
+Liberty, FF  ``views/redhead_rlm_ns_fast.lib``  ``build/flow_ns/views/redhead_rlm_fast.lib``
+============ ================================== ===============================================
+
+The GDS, netlist, SPEF and SDC of section 1.1 are built beside them and are not committed.
+
+9.2 Placement at the top
+------------------------
+
+The block is a rectangle of 162.0 x 202.5 um, placed in R0. Its pins are listed below by edge. Heights are measured
+from the lower edge of the block and x positions from its west edge.
+
+============ =============================================== ======== =========================================
+Edge         Pins                                            Layers   Position
+============ =============================================== ======== =========================================
+South        ``fft_in_*`` (528)                              M5, M7   x 4.24 to 106.96 um
+North        ``fft_out_*`` (528)                             M5, M7   x 4.24 to 106.96 um, bit i at the x and
+                                                                      layer of ``fft_in_*`` bit i
+East         ``pclk``, ``presetn``, ``apb_*``                M4, M6   y 10.6 to 90.6 um
+East         ``clk``, ``rst_n``                              M6, M4   y 100.75 and 101.77 um
+East         ``res_*``                                       M4, M6   y 111.7 to 153.6 um
+West         ``scan_*`` (33)                                 M4, M6   y 5.1 to 38.0 um and 129.7 to 196.3 um
+Over the die ``VDD``, ``VSS``                                M8, M9   the supply mesh (section 9.3)
+============ =============================================== ======== =========================================
+
+Each bus runs from bit 0 at the west end: ``data[511:0]``, then ``valid``, ``sos``, ``symbol[3:0]``, ``slot[6:0]``
+and ``carrier[2:0]``, 528 pins at a pitch of 0.195 um, alternating between M5 and M7. The FFT abuts the south edge
+and the PDSCH demodulator the north edge, each pin facing the neighbour's pin of the same name, so the top routes
+no FFT wire of its own. The east edge needs a routing channel for the APB, clock, reset and result wires, and the
+west edge one for the scan wires. Over the bank block (y 41.0 to 125.5 um) the west edge has no pin. The pins lie on
+the kit's M4 to M7 tracks when the block's lower-left corner is placed on a multiple of 0.192 um in both directions.
+
+9.3 Supply joints and the drop share
+------------------------------------
+
+The M8 straps, which carry the supply pins with the M9 straps, run out to the west and east edges. The top joins VDD
+and VSS there by abutment: its M8 straps, at the same pitch, width and y positions, end on the block's edge. M9
+keeps its inset of 2.151 um from the north and south edges, so that it stays clear of the FFT source and the
+demodulator, which abut there, and the top does not join M9.
+
+====== ====== ======= ====== =========== =========== ============== ===========================
+Edge   Layer  Pitch   Width  Offset, VSS Offset, VDD Straps         End of the straps
+====== ====== ======= ====== =========== =========== ============== ===========================
+West   M8     5.4 um  1.7 um y 2.71 um   y 5.41 um   37 VSS, 36 VDD on the edge, x 0
+East   M8     5.4 um  1.7 um y 2.71 um   y 5.41 um   37 VSS, 36 VDD on the edge, x 162.0 um
+North  M9     10.8 um 1.6 um x 3.36 um   x 5.96 um   15 VSS, 15 VDD 2.151 um inside, y 200.349 um
+South  M9     10.8 um 1.6 um x 3.36 um   x 5.96 um   15 VSS, 15 VDD 2.151 um inside, y 2.151 um
+====== ====== ======= ====== =========== =========== ============== ===========================
+
+The last M8 straps are VSS at y 197.11 um and VDD at y 194.41 um. With the supply entering only at these strap ends,
+at the planned 51 mW, the block's static drop is 8.9 mV on VDD and 9.0 mV on VSS, 1.42% of the 0.63 V supply
+(``make ir-edges``, run r28). The block's own check holds it to 1.5%, so the parent's grid may drop at most 0.5% of
+the supply (3.2 mV) from its bumps to the strap ends on each rail. Sign-off's figure, with the supply spread over
+the M9 pins, is lower and is given in the README.
+
+9.4 Clocks and scan
+-------------------
+
+``clk`` enters at the middle of the east edge, and the tree's root lies beside it. The port budgets count from the
+mean clock arrival at the registers, as in release 2.1, so the parent gives the block's ``clk`` pin the edge one
+insertion delay earlier than it gives the FFT's and the demodulator's registers. The insertion delay of ``clk`` at SS
+is 177 to 435 ps from the pin to every clock pin of the block, the SRAM pins first (run r28), against 174 to 415
+ps in release 2.1. The Liberty models of this level carry its own insertion delay inside their arcs.
+
+The scan chains have the clocks of section 4 and the lengths of release 2.1: chains 0 to 14 hold 1,055 or 1,056
+``clk`` flip-flops and chain 15 the 89 ``pclk`` flip-flops, all non-inverting. Their ports lie on the west edge: chain 15,
+chains 0 to 6 and ``scan_en`` beside the south band, chains 7 to 14 beside the north band.
+
+9.5 What changes for the parent
+-------------------------------
+
+The table below lists what changes against release 2.1 for a parent that takes this level.
+
+==================== ================================================ ================================================
+Item                 Release 2.1 (``redhead_rlm``)                    ``redhead_rlm_ns``
+==================== ================================================ ================================================
+Function, ID, map    as 2.0, ID 0x524C4D02                            unchanged
+Outline              202.5 x 162.0 um, long side west to east         162.0 x 202.5 um, long side south to north
+FFT bus              west in, east out, M4 and M6                     south in, north out, M5 and M7
+APB, clocks, results north edge                                       east edge
+Scan                 south edge                                       west edge
+Supply joints        M9 to the north and south edges                  M8 to the west and east edges, M9 inset
+Parent's drop share  1.16% left above the block (release 1.0)         0.5% from the bumps to the M8 strap ends
+Timing models        views/redhead_rlm_*.lib                          views/redhead_rlm_ns_*.lib
+==================== ================================================ ================================================
