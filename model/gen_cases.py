@@ -18,9 +18,10 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from rlm_model import (ERR_FLAG_MISSING, CaptureDesc, EngineConfig, EvalDesc, JobModel, capture_legal,
-                       eval_errors, eval_legal, flag_level_missing, gold, table_word)
-from rlm_tables import rha_real
+from rlm_model import (ERR_FLAG_MISSING, CaptureDesc, EngineConfig, EvalDesc, JobModel, accumulate, candidate_engine,
+                       capture_legal, eval_errors, eval_legal, flag_level_missing, gather, gold, lane_index_sums,
+                       table_word, walk)
+from rlm_tables import MI_LUT, rha_real
 
 # -----------------------------------------------------------------------------
 # Register map
@@ -146,6 +147,7 @@ class SymbolSpec:
     line: int = 0
     reference: tuple = None
     gaps: dict = field(default_factory=dict)
+    rays: tuple = None
 
     @property
     def key(self):
@@ -160,17 +162,31 @@ class SymbolSpec:
 
 
 def synthesize_symbol(seed, spec):
-    """Beats of one symbol through a random four-antenna channel."""
+    """Beats of one symbol through a random four-antenna channel.
+
+    With spec.rays, a tuple of (delay in s, amplitude, phase in degrees), the
+    channel is those rays instead of the random taps, the same on every
+    antenna but for one random complex gain per antenna, so that all four
+    antennas fade at the same subcarriers.
+    """
     rng = np.random.default_rng([seed, spec.carrier, spec.slot, spec.symbol])
     n_sc = 4 * spec.n_beats
-    delays = np.sort(rng.exponential(spec.delay_spread, CHANNEL_TAPS))
-    delays[0] = 0.0
-    powers = np.exp(-delays / spec.delay_spread)
-    powers /= powers.sum()
-    gains = (rng.standard_normal((CHANNEL_TAPS, 4)) + 1j * rng.standard_normal((CHANNEL_TAPS, 4)))
-    gains *= np.sqrt(powers / 2.0)[:, None]
     subcarriers = np.arange(n_sc)
-    channel = np.exp(-2j * np.pi * SUBCARRIER_SPACING * np.outer(subcarriers, delays)) @ gains
+    if spec.rays is None:
+        delays = np.sort(rng.exponential(spec.delay_spread, CHANNEL_TAPS))
+        delays[0] = 0.0
+        powers = np.exp(-delays / spec.delay_spread)
+        powers /= powers.sum()
+        gains = (rng.standard_normal((CHANNEL_TAPS, 4)) + 1j * rng.standard_normal((CHANNEL_TAPS, 4)))
+        gains *= np.sqrt(powers / 2.0)[:, None]
+        channel = np.exp(-2j * np.pi * SUBCARRIER_SPACING * np.outer(subcarriers, delays)) @ gains
+    else:
+        antenna_gains = (rng.standard_normal(4) + 1j * rng.standard_normal(4)) / math.sqrt(2.0)
+        profile = np.zeros(n_sc, dtype=complex)
+        for delay, amplitude, phase_deg in spec.rays:
+            profile += amplitude * np.exp(1j * math.radians(phase_deg)
+                                          - 2j * np.pi * SUBCARRIER_SPACING * subcarriers * delay)
+        channel = np.outer(profile, antenna_gains)
 
     symbols = (rng.choice([-1.0, 1.0], n_sc) + 1j * rng.choice([-1.0, 1.0], n_sc)) / math.sqrt(2.0)
     if spec.reference is not None:
@@ -1107,6 +1123,111 @@ def errors_case():
 
 
 # -----------------------------------------------------------------------------
+# Case: deep_fade
+# -----------------------------------------------------------------------------
+# Two equal rays 3.6 us apart fade all four antennas at the same subcarriers,
+# and the RS differences read as noise (noise_log 801). At subcarrier 1 of RBs
+# 19 and 73 the per-RE SINR is -257, so the index sum of granularity 1 in
+# lane 1 is -1 with LNP1 = 256, and at subcarrier 9 of RB 60 it is -1 with
+# LNP1 = 30. Sign-off mutant 29 reads such a sum as index 127.
+DEEP_FADE_SEED = 5005
+DEEP_FADE_RAYS = ((0.0, 1.0, 0.0), (3.6e-6, 1.0, 0.0))
+DEEP_FADE_SNR = 40.0
+DEEP_FADE_ENGINE = (
+    EngineConfig(),
+    EngineConfig(lnp0=133, lnp1=30, flag_gran=1),
+)
+MUTANT_29_LANE = 1
+
+
+def deep_fade_evaluations(tag):
+    """Two-symbol interleaved reference CORESET, one and three symbols, all on snapshot 0."""
+    return [
+        EvalDesc(tag=tag, snapshot=0, nsym=2, interleaved=1, bundle=6, interleave=2, n_rb=84, shift=0,
+                 cand=REFERENCE_CAND, offset=(0, 0, 0, 0)),
+        EvalDesc(tag=tag + 1, snapshot=0, nsym=1, interleaved=0, bundle=6, interleave=0, n_rb=84, shift=0,
+                 cand=(7, 3, 1, 0), offset=(0, 0, 0, 0)),
+        EvalDesc(tag=tag + 2, snapshot=0, nsym=3, interleaved=0, bundle=6, interleave=0, n_rb=84, shift=0,
+                 cand=(8, 8, 5, 2), offset=(0, 0, 0, 0)),
+    ]
+
+
+def mutant_29_packet(rows, noise_log, ev, table, config, reads=None):
+    """Packet under sign-off mutant 29 and the lane-1 REs that it reads otherwise.
+
+    The mutant compares the index sum of granularity 1 in lane 1 with -1 in
+    place of 0, so a sum of exactly -1 gives index 127 there.
+    """
+    acc = accumulate(rows, ev, noise_log, config.lnp0, config.lnp1)
+    changed = []
+    for window in walk(ev):
+        word = gather(rows, window)[MUTANT_29_LANE]
+        if (window.data_re >> MUTANT_29_LANE) & 1 and lane_index_sums(word, noise_log, config.lnp0,
+                                                                        config.lnp1)[1] == -1:
+            acc[1][window.cce] = min(acc[1][window.cce] + (MI_LUT[127] - MI_LUT[0]) * window.weight, 0x1FFFF)
+            changed.append(window)
+    return candidate_engine(acc, ev, table, config, reads), changed
+
+
+def deep_fade_mutant(program):
+    """Packets of mutant 29 for every evaluation, and the table words that they read."""
+    reads = set()
+    packets = []
+    config = EngineConfig()
+    snapshot = program.model.snapshots[0]
+    for kind, item in program.actions:
+        if kind == "config":
+            config = item
+        elif kind == "evaluation":
+            ev = program.evaluations[item].desc
+            packet, changed = mutant_29_packet(snapshot.rows, snapshot.noise_log, ev, program.table, config, reads)
+            packets.append((packet, changed))
+    return packets, reads
+
+
+def build_deep_fade(lines, table_addresses=None):
+    program = Program(DEEP_FADE_SEED)
+    script = program.script
+    placer = Placer(lines)
+    desc = CaptureDesc(snapshot=0, carrier=0, slot=4, symbol=6, comb=1, cinit=csi_rs_cinit(4, 6, 29),
+                       rb_start=6, n_rb=84)
+    spec = placer.place(SymbolSpec(desc.carrier, desc.slot, desc.symbol, BEATS_96_RB, DEEP_FADE_SNR, 0.0,
+                                   reference=(desc.comb, desc.cinit), rays=DEEP_FADE_RAYS), 0)
+    program.capture(desc, spec)
+    program.load_table(logistic_table(), table_addresses)
+    for number, config in enumerate(DEEP_FADE_ENGINE):
+        if number:
+            program.set_config(config)
+        for ev in deep_fade_evaluations(0x50 + 3 * number):
+            program.evaluation(ev)
+    program.wait_all()
+    program.read_err(0)
+    script.read(NOISE0, program.noise_after(0))
+    expectations = {len(script.ops) - 1: expect_captures_ended([0])}
+    script.read(STATUS, 0x400)
+    expectations[len(script.ops) - 1] = expect_levels(0, 0)
+    program.specs = [spec]
+    return program, joined(expectations, program.expectations)
+
+
+def deep_fade_case():
+    # table words read on the block and under mutant 29
+    probe, _ = build_deep_fade({})
+    probe.run_model()
+    _, mutant_reads = deep_fade_mutant(probe)
+    addresses = set(probe.model.table_reads) | mutant_reads
+    program, timelines = settle(lambda lines: build_deep_fade(lines, addresses))
+    program.run_model()
+    assert program.model.table_reads <= addresses
+    mutant, reads = deep_fade_mutant(program)
+    assert reads <= addresses
+    for job, (packet, changed) in zip(program.evaluations, mutant):
+        if not changed or packet == job.packet:
+            raise RuntimeError(f"evaluation {job.desc.tag:#x} does not tell mutant 29 from the block")
+    return program, program.specs, max(spec.end_line for spec in program.specs) + 16, timelines
+
+
+# -----------------------------------------------------------------------------
 # Output
 # -----------------------------------------------------------------------------
 CASE_NOTES = {
@@ -1117,6 +1238,9 @@ CASE_NOTES = {
     "regs": "Register reset values, read and write, table writes and readback, unmapped addresses.",
     "errors": "Illegal capture and evaluation fields, ERR clearing, both queues full, evaluations without a valid "
               "capture, a missed capture and ERR.flag_missing.",
+    "deep_fade": "Deep fade: a capture through two equal rays 3.6 us apart on all four antennas, so that the index "
+                 "sum of granularity 1 is -1 at lane 1 of three notch REs, and six evaluations under two LNP "
+                 "settings whose packets change if such a sum reads as index 127 (sign-off mutant 29).",
 }
 
 
@@ -1155,7 +1279,7 @@ def main():
     parser.add_argument("--case", action="append", choices=sorted(CASE_NOTES), help="write only these cases")
     arguments = parser.parse_args()
     builders = {"workload": workload_case, "coreset_configs": configs_case, "regs": regs_case,
-                "errors": errors_case}
+                "errors": errors_case, "deep_fade": deep_fade_case}
     for name in arguments.case or builders:
         lines, ops, packets, nominal, slow = write_case(arguments.out, name, *builders[name]())
         print(f"{name:16s} {lines:6d} beat lines {ops:5d} ops {packets:3d} packets "

@@ -395,8 +395,8 @@ def estimator_capture(beats, cap, trace=None):
 # -----------------------------------------------------------------------------
 # SINR lane
 # -----------------------------------------------------------------------------
-def lane_mi(word, noise_log, lnp0, lnp1):
-    """(MI0, MI1) of one RE."""
+def lane_index_sums(word, noise_log, lnp0, lnp1):
+    """(Lg >>> 2) + 64 of granularities 0 and 1 of one RE, before the clamp."""
     mantissas, exponent = grid_fields(word)
     power = sum(m_i * m_i + m_q * m_q for m_i, m_q in mantissas)
     level = sat(log2q(power) + 64 * exponent - noise_log, 12)
@@ -404,8 +404,13 @@ def lane_mi(word, noise_log, lnp0, lnp1):
     for lnp in (lnp0, lnp1):
         loss = phi(phi(level) - lnp)
         level_g = sat(level - loss, 12)
-        result.append(MI_LUT[clamp((level_g >> 2) + 64, 0, 127)])
+        result.append((level_g >> 2) + 64)
     return tuple(result)
+
+
+def lane_mi(word, noise_log, lnp0, lnp1):
+    """(MI0, MI1) of one RE."""
+    return tuple(MI_LUT[clamp(index_sum, 0, 127)] for index_sum in lane_index_sums(word, noise_log, lnp0, lnp1))
 
 
 # -----------------------------------------------------------------------------

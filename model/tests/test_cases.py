@@ -5,6 +5,7 @@ import os
 
 import pytest
 
+from gen_cases import mutant_29_packet
 from rlm_model import ERR_FLAG_MISSING, CaptureDesc, EngineConfig, EvalDesc, JobModel
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
@@ -33,8 +34,8 @@ def symbols_of(lines):
     return symbols
 
 
-@pytest.mark.parametrize("name", ["workload", "coreset_configs", "regs", "errors"])
-def test_case_replay(name):
+def replay(name):
+    """Model after the case's script, and each accepted evaluation with the settings it was pushed under."""
     folder = os.path.join(CASES, name)
     if not os.path.isdir(folder):
         pytest.fail(f"case {name} has not been generated")
@@ -43,6 +44,7 @@ def test_case_replay(name):
     engine = {0x018: 0x01000085, 0x01C: 0x6, 0x020: 0x051F199A}
     model = JobModel()
     captures = 0
+    pushed = []
     for line in read_hex(os.path.join(folder, "apb.hex")):
         op, address, data = line >> 44, (line >> 32) & 0xFFC, line & 0xFFFFFFFF
         if op == 1 and address in registers:
@@ -63,10 +65,29 @@ def test_case_replay(name):
             desc = EvalDesc.from_registers(*(registers[a] for a in (0x060, 0x064, 0x068, 0x06C)))
             if op == 1:
                 assert model.push_eval(desc) is not None
+                pushed.append((desc, model.config))
         elif address == 0x008 and op == 1:
             model.err &= ~data
         elif address == 0x008 and op == 2 and data & ERR_FLAG_MISSING:
             assert model.err & ERR_FLAG_MISSING, "flag_missing read with no flagged evaluation since its clear"
-    expected = read_hex(os.path.join(folder, "packets.hex"))
+    return model, pushed
+
+
+@pytest.mark.parametrize("name", ["workload", "coreset_configs", "regs", "errors", "deep_fade"])
+def test_case_replay(name):
+    model, _ = replay(name)
+    expected = read_hex(os.path.join(CASES, name, "packets.hex"))
     produced = [word for packet in model.packets for word in packet]
     assert produced == expected
+
+
+def test_deep_fade_tells_mutant_29():
+    """Each evaluation of deep_fade has an index sum of -1 in lane 1 at granularity 1 and a packet that changes
+    when that sum gives index 127, as in sign-off mutant 29."""
+    model, pushed = replay("deep_fade")
+    snapshot = model.snapshots[0]
+    assert len(pushed) == 6
+    for (desc, config), packet in zip(pushed, model.packets):
+        mutant, changed = mutant_29_packet(snapshot.rows, snapshot.noise_log, desc, model.table, config)
+        assert changed, f"evaluation {desc.tag:#x} has no index sum of -1 in lane 1"
+        assert mutant != packet, f"evaluation {desc.tag:#x} gives the same packet under mutant 29"
