@@ -81,9 +81,9 @@
       "+test=reset_pclk",
       "+test=short_reset",
       "+test=backpressure",
-      "+test=snapshot_order",
-      "+test=snapshot_status",
-      "+test=xcheck"
+      "+test=snapshot_order,snapshot_status",
+      "+test=xcheck",
+      "+test=deep_fade"
     ]
   },
   "spec": "doc/specification.rst",
