@@ -312,19 +312,21 @@ mutant-proofs-equiv:
 # Each proof compares a module of the RTL with the same module of a patched
 # copy, in a miter of tests/mutants/ run by SymbiYosys. Only a full proof
 # passes. A patch that does not apply, a missing tool, a counterexample, an
-# undecided result or a run over its time limit fails.
+# undecided result or a run over its time limit fails. Only survivors of the
+# bench are proved here. Survivor 29 of release 2.1 (the index sign of lane 1)
+# was not equivalent: its proof found a counterexample. The bench's deep_fade
+# run now catches it (run r26), so it has no proof, harness or bad input here,
+# and its patch is a bad input of make bench-bad (tests/bench_bad/).
 MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot \
-                        candidate_flags_load lane_index_sign
+                        candidate_flags_load
 MUTANT_PROOF_SECONDS ?= 300
 
 # Limits above the default, as harness=seconds. The grid snapshot sweep took
 # 272 s alone on the machine, and the search for its deliberate counterexample
 # varies from run to run (436 s alone, over 900 s under load). On the folded
 # RTL the proof itself took 597 s and then 1,739 s beside other jobs. On the
-# 13-stage lane the lane magnitude proof took 1,098 s beside the bad inputs,
-# and the index sign miter ends in about 60 s on the mutant and 27 s on its bad
-# input, each with a counterexample. Both lane proofs get the same 1,500 s.
-MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=3600 lane_magnitude_bit11=1500 lane_index_sign=1500
+# 13-stage lane the lane magnitude proof took 1,098 s beside the bad inputs.
+MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=3600 lane_magnitude_bit11=1500
 MUTANT_FORMAL_DIR    := $(BUILD)/mutant_proofs
 
 # $(call mutant_proof,harness,patch,job folder) leaves the verdict, the exit
@@ -381,8 +383,7 @@ MUTANT_BAD_CASES := lane_magnitude_bit11:lane_output_bit \
                     capture_queue_valid:capture_queue_overfill \
                     grid_write_snapshot:grid_snapshot_inverted \
                     candidate_flags_load:candidate_missing_at_push \
-                    candidate_flags_load:launch_without_space \
-                    lane_index_sign:lane_index_three
+                    candidate_flags_load:launch_without_space
 
 mutant-proofs-bad: tools-formal
 	@failed=0; \
