@@ -50,6 +50,11 @@ proc pattern {name} {
 # as their load enable, so that the proof needs one clock only.
 proc ungate {top} {
   yosys splitnets -format __ $top
+
+  # Split bits keep their register's hierarchical name, which gives all bits
+  # one witness path, so a simulated trace would set only one of them.
+  yosys setattr -unset hdlname $top/w:*
+
   foreach gate [selected $top/t:ICGx1_ASAP7_75t_L] {
     set net [selected [pattern $gate] %co:+\[GCLK\] w:* %i]
     if {[llength $net] != 1} {
