@@ -329,3 +329,15 @@ tree just before the commit named, which holds the same files.
      - 10,606
      - release 2.1: SIGNOFF PASS with 30 checks and the record, own checks and 33 bad inputs pass, release run PASS,
        CI 11 of 11; the layout repeated r24 exactly; see r25_release_2.1.rst
+   * - r26
+     - 8aca812, proofs at edc37db
+     - sign-off lock, design, bench and mutants groups; mutant proofs, their bad inputs and the bench's bad copies
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - sign-off mutant 29 caught by the new bench run ``deep_fade`` (29 of 30 and 17 of 20 caught, survivors 2, 93,
+       98 and 107), RTL unchanged; mutant proofs 5 of 5, bad inputs 8 of 8; lock check fails on the derivative's
+       limits file; see r26_mutant_29.rst
