@@ -533,12 +533,14 @@ check-chains-routed-bad: $(ROUTED_DEF) $(ORDERED_CHAINS) $(SYNTH_NETLIST)
 # with registers on a sample of its ports, placed and routed by OpenROAD, then
 # timed at each corner with the models, whose arcs are compared with the
 # routed block. A pin without a wire, a router violation, a supply shape over
-# the block, an M9 strap of the block not met at its edge by the top's, a
-# supply left open, a missing input or an arc off by more than the limit
-# fails. The block's own models are within 0.6 ps of it (run r20), and a
-# model of the other corner was off by 26 ps or more on 16 of the 18 compared
-# arcs.
-TOP_TRIAL_DIR       ?= $(BUILD)/top_trial
+# the block, a block strap on the grid's edge layer not met at its edge by
+# the top's, a supply left open, a missing input or an arc off by more than
+# the limit fails. The block's own models are within 0.6 ps of it (run r20),
+# and a model of the other corner was off by 26 ps or more on 16 of the 18
+# compared arcs. Each level keeps its trial in folders of its own
+# (build/top_trial_ns).
+TOP_TRIAL_SUFFIX    := $(patsubst $(TOP)%,%,$(LEVEL))
+TOP_TRIAL_DIR       ?= $(BUILD)/top_trial$(TOP_TRIAL_SUFFIX)
 TOP_TRIAL_LEF       ?= views/$(LEVEL).lef
 TOP_TRIAL_SLOW_LIB  ?= views/$(LEVEL)_slow.lib
 TOP_TRIAL_FAST_LIB  ?= views/$(LEVEL)_fast.lib
@@ -546,9 +548,19 @@ TOP_TRIAL_ARC_LIMIT ?= 10
 TOP_TRIAL_PASSES    ?= 64
 STA                 ?= sta
 
+# The block is placed in a die of its level's outline with 17.28 um on every
+# side. The top's grid meets the block's straps on the layer that runs out
+# to the die edges (PDN_EDGE_LAYER) at the two edges that the level names in
+# TOP_TRIAL_EDGES. Each level also gives the DRC strips across those edges
+# and the move that puts the bad pin inside the block.
+TOP_TRIAL_LAYER    ?= $(PDN_EDGE_LAYER)
+TOP_TRIAL_TAG      := $(subst M,m,$(TOP_TRIAL_LAYER))
+TOP_TRIAL_SETTINGS := FLOW_OUTLINE TOP_TRIAL_LAYER TOP_TRIAL_EDGES TOP_TRIAL_STRIPS TOP_TRIAL_PIN_MOVE
+
+TOP_TRIAL_EDGE_ENV = TOP_EDGE_LAYER='$(TOP_TRIAL_LAYER)' TOP_EDGES='$(TOP_TRIAL_EDGES)'
 TOP_TRIAL_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TOP_OUT='$(TOP_TRIAL_DIR)' TOP_THREADS='$(TOOL_THREADS)' \
   TOP_BLOCK_LEF='$(TOP_TRIAL_LEF)' TOP_NETLIST='$(TOP_TRIAL_DIR)/top.v' TOP_SDC=tests/top/top_trial.sdc \
-  TOP_ROUTE_PASSES='$(TOP_TRIAL_PASSES)'
+  TOP_ROUTE_PASSES='$(TOP_TRIAL_PASSES)' TOP_BLOCK_OUTLINE='$(FLOW_OUTLINE)' $(TOP_TRIAL_EDGE_ENV)
 
 # $(call top_trial_run,log name,command)
 top_trial_run = echo "top trial $(1)"; \
@@ -556,11 +568,13 @@ top_trial_run = echo "top trial $(1)"; \
   echo "FAIL  top_trial: $(1) stopped$$(grep -m1 -o '^\[ERROR .*' $(TOP_TRIAL_DIR)/$(1).log | sed 's/^/ at /')"; exit 1; }
 
 # $(call top_trial_need,files)
-top_trial_need = for file in $(1); do [ -f $$file ] || { echo "FAIL  top_trial: $$file is missing"; exit 1; }; done
+top_trial_need = $(foreach name,$(TOP_TRIAL_SETTINGS),[ -n '$($(name))' ] \
+    || { echo "FAIL  top_trial: $(name) is not set for level $(LEVEL) ($(LEVEL_SETTINGS))"; exit 1; };) \
+  for file in $(1); do [ -f $$file ] || { echo "FAIL  top_trial: $$file is missing"; exit 1; }; done
 
 # Every own check of the layout is judged, and each one broken prints its
-# line. The M9 straps must meet all block straps at the north and south
-# edges with nothing drawn over the block.
+# line. The top's straps must meet every block strap of the edge layer at
+# both of the level's edges with nothing drawn over the block.
 # $(call top_trial_judge,folder)
 top_trial_judge = summary=$(1)/summary.rpt; cat $$summary; failed=0; \
   if grep -q '^\[\(WARNING\|ERROR\) DRT' $(1)/layout.log; then \
@@ -570,7 +584,7 @@ top_trial_judge = summary=$(1)/summary.rpt; cat $$summary; failed=0; \
   grep -qE '^drc_violations +0$$' $$summary || { echo "FAIL  top_trial: router violations at the top"; failed=1; }; \
   grep -qE '^strap_pieces +0$$' $$summary || { echo "FAIL  top_trial: supply shapes of the top reach into the block"; failed=1; }; \
   grep -qE '^abutted_straps +([1-9][0-9]*) of \1$$' $$summary \
-    || { echo "FAIL  top_trial: M9 straps of the block are not abutted by the top's"; failed=1; }; \
+    || { echo "FAIL  top_trial: $(TOP_TRIAL_LAYER) straps of the block are not abutted by the top's"; failed=1; }; \
   grep -qE '^supply +VDD joined, VSS joined$$' $$summary || { echo "FAIL  top_trial: a supply of the block is open"; failed=1; }; \
   [ $$failed = 0 ]
 
@@ -613,14 +627,13 @@ top-trial-arcs:
 # read by the platform's KLayout deck. The deck sets its own thread count, so
 # its run is held to TOOL_THREADS cores. On the whole die, and on all layers
 # of small strips, its base-layer and M1 rules ran for over an hour (run r20),
-# so make top-trial reads M6 to M9 with their vias in two strips 10 um tall
-# across the block's south and north edges (the block lies at 17.28, 17.28
-# um), where the top's M9 straps meet the block's. make top-trial-drc reads
-# the whole die on every layer.
+# so make top-trial reads M6 to M9 with their vias in the level's two strips
+# (TOP_TRIAL_STRIPS), each 10 um wide across one of the edges where the
+# top's straps meet the block's. make top-trial-drc reads the whole die on
+# every layer.
 TOP_TRIAL_BLOCK_GDS ?= $(VIEW_DIR)/$(TOP).gds
 TOP_TRIAL_DRC_DECK  ?= $(PLATFORM_DIR)/drc/asap7.lydrc
 TOP_TRIAL_DRC_DIR    = $(TOP_TRIAL_DIR)/drc
-TOP_TRIAL_STRIPS    := 0,12.28,237.06,22.28 0,174.28,237.06,184.28
 TOP_TRIAL_STRIP_GDS := 60/0 65/0 70/0 75/0 80/0 85/0 90/0
 
 # $(call top_trial_merge)
@@ -661,14 +674,22 @@ top-trial-drc:
 	@$(call top_trial_drc_summary,$(TOP_TRIAL_DRC_DIR)/top.lyrdb)
 
 # The trial must refuse an abstract with one pin moved 5 um inside the block,
-# off its edge, an abstract whose M9 straps stop at the core's inset as in
-# release 1.0, the top left after one pass of the detailed router, two bad
-# copies of the routed top (an M9 strap piece over the block's edge, the
-# res_ready wire taken away), a small GDS with two M9 straps 0.5 um apart for
-# the DRC summary and a fast model that holds the slow corner's figures. The
-# bad copies are made from the layout of make top-trial-layout.
-TOP_TRIAL_BAD_DIR := $(BUILD)/top_trial_bad
+# off its edge, an abstract whose straps on the edge layer stop at the core's
+# inset (M9 as in release 1.0), the top left after one pass of the detailed
+# router, two bad copies of the routed top (a strap piece on the edge layer
+# over the first of the level's edges, the res_ready wire taken away), a
+# small GDS with two straps of that layer 0.5 um apart for the DRC summary
+# and a fast model that holds the slow corner's figures. The bad copies are
+# made from the layout of make top-trial-layout. The bad cases of the edge
+# layer are named after it (m9_short, m8_gap).
+TOP_TRIAL_BAD_DIR := $(BUILD)/top_trial_bad$(TOP_TRIAL_SUFFIX)
 TOP_TRIAL_BAD_PIN := fft_in_data[0]
+TOP_TRIAL_SHORT   := $(TOP_TRIAL_TAG)_short
+TOP_TRIAL_GAP     := $(TOP_TRIAL_TAG)_gap
+
+# A strap of the edge layer spans y in fields 3 and 5 of its RECT line when
+# it runs south to north, x in fields 2 and 4 when it runs west to east.
+TOP_TRIAL_STRAP_FIELD = $(if $(filter south,$(TOP_TRIAL_EDGES)),3,2)
 
 # $(call top_trial_refused,log,case,expected FAIL line)
 top_trial_refused = grep -q '^FAIL  top_trial: $(3)' $(1) \
@@ -678,7 +699,8 @@ top_trial_refused = grep -q '^FAIL  top_trial: $(3)' $(1) \
 top-trial-bad:
 	@$(call top_trial_need,$(TOP_TRIAL_DIR)/top.odb $(TOP_TRIAL_DIR)/drc.rpt $(TOP_TRIAL_DIR)/layout.log)
 	@mkdir -p $(TOP_TRIAL_BAD_DIR)
-	awk '$$1 == "PIN" && $$2 == "$(TOP_TRIAL_BAD_PIN)" {pin = 1} pin && $$1 == "RECT" {$$2 += 5; $$4 += 5} \
+	awk -v dx=$(word 1,$(TOP_TRIAL_PIN_MOVE)) -v dy=$(word 2,$(TOP_TRIAL_PIN_MOVE)) \
+	  '$$1 == "PIN" && $$2 == "$(TOP_TRIAL_BAD_PIN)" {pin = 1} pin && $$1 == "RECT" {if (dx) {$$2 += dx; $$4 += dx} if (dy) {$$3 += dy; $$5 += dy}} \
 	  $$1 == "END" && $$2 == "$(TOP_TRIAL_BAD_PIN)" {pin = 0} {print}' views/$(LEVEL).lef > $(TOP_TRIAL_BAD_DIR)/pin_inside.lef
 	@if cmp -s views/$(LEVEL).lef $(TOP_TRIAL_BAD_DIR)/pin_inside.lef; then echo "pin $(TOP_TRIAL_BAD_PIN) was not found in views/$(LEVEL).lef"; exit 1; fi
 	@if $(MAKE) --no-print-directory top-trial-layout TOP_TRIAL_LEF=$(TOP_TRIAL_BAD_DIR)/pin_inside.lef \
@@ -686,16 +708,18 @@ top-trial-bad:
 	  echo "the top trial passed a bad abstract"; exit 1; \
 	fi
 	@grep -m1 '^FAIL  top_trial' $(TOP_TRIAL_BAD_DIR)/pin_inside.log | sed 's/^FAIL  /refused as it must be: pin_inside, /'
-	awk '$$1 == "PIN" && ($$2 == "VDD" || $$2 == "VSS") {pin = 1} pin && $$1 == "LAYER" {m9 = ($$2 == "M9")} \
-	  pin && m9 && $$1 == "RECT" {if ($$5 - $$3 < 1) next; $$3 = 2.151; $$5 = 159.849} \
-	  $$1 == "END" && ($$2 == "VDD" || $$2 == "VSS") {pin = 0} {print}' views/$(LEVEL).lef > $(TOP_TRIAL_BAD_DIR)/m9_short.lef
-	@if cmp -s views/$(LEVEL).lef $(TOP_TRIAL_BAD_DIR)/m9_short.lef; then echo "no M9 supply strap was found in views/$(LEVEL).lef"; exit 1; fi
-	@if $(MAKE) --no-print-directory top-trial-layout TOP_TRIAL_LEF=$(TOP_TRIAL_BAD_DIR)/m9_short.lef \
-	    TOP_TRIAL_DIR=$(TOP_TRIAL_BAD_DIR)/m9_short > $(TOP_TRIAL_BAD_DIR)/m9_short.log 2>&1; then \
-	  echo "the top trial passed an abstract whose M9 stops short of the edge"; exit 1; \
+	awk -v layer=$(TOP_TRIAL_LAYER) -v along=$(TOP_TRIAL_STRAP_FIELD) \
+	  '$$1 == "PIN" && ($$2 == "VDD" || $$2 == "VSS") {pin = 1} pin && $$1 == "LAYER" {cut = ($$2 == layer)} \
+	  pin && cut && $$1 == "RECT" {if ($$(along + 2) - $$along < 1) next; $$along = 2.151; $$(along + 2) -= 2.151} \
+	  $$1 == "END" && ($$2 == "VDD" || $$2 == "VSS") {pin = 0} {print}' views/$(LEVEL).lef > $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_SHORT).lef
+	@if cmp -s views/$(LEVEL).lef $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_SHORT).lef; then \
+	  echo "no $(TOP_TRIAL_LAYER) supply strap was found in views/$(LEVEL).lef"; exit 1; fi
+	@if $(MAKE) --no-print-directory top-trial-layout TOP_TRIAL_LEF=$(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_SHORT).lef \
+	    TOP_TRIAL_DIR=$(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_SHORT) > $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_SHORT).log 2>&1; then \
+	  echo "the top trial passed an abstract whose $(TOP_TRIAL_LAYER) stops short of the edge"; exit 1; \
 	fi
-	@$(call top_trial_refused,$(TOP_TRIAL_BAD_DIR)/m9_short.log,m9_short,M9 straps of the block are not abutted)
-	@$(call top_trial_refused,$(TOP_TRIAL_BAD_DIR)/m9_short.log,m9_short,a supply of the block is open)
+	@$(call top_trial_refused,$(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_SHORT).log,$(TOP_TRIAL_SHORT),$(TOP_TRIAL_LAYER) straps of the block are not abutted)
+	@$(call top_trial_refused,$(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_SHORT).log,$(TOP_TRIAL_SHORT),a supply of the block is open)
 	@if $(MAKE) --no-print-directory top-trial-layout TOP_TRIAL_PASSES=1 \
 	    TOP_TRIAL_DIR=$(TOP_TRIAL_BAD_DIR)/one_pass > $(TOP_TRIAL_BAD_DIR)/one_pass.log 2>&1; then \
 	  echo "the top trial passed a layout left after one pass of the router"; exit 1; \
@@ -704,9 +728,9 @@ top-trial-bad:
 	@for case in piece open_pin; do \
 	  folder=$(TOP_TRIAL_BAD_DIR)/$$case; rm -rf $$folder; mkdir -p $$folder; \
 	  cp $(TOP_TRIAL_DIR)/drc.rpt $(TOP_TRIAL_DIR)/layout.log $$folder/; \
-	  TOP_GOOD=$(TOP_TRIAL_DIR) TOP_OUT=$$folder TOP_BAD=$$case $(OPENROAD) -no_init -exit tests/top/top_bad_layout.tcl \
+	  $(TOP_TRIAL_EDGE_ENV) TOP_GOOD=$(TOP_TRIAL_DIR) TOP_OUT=$$folder TOP_BAD=$$case $(OPENROAD) -no_init -exit tests/top/top_bad_layout.tcl \
 	    > $$folder/copy.log 2>&1 || { tail -n 20 $$folder/copy.log; echo "FAIL  the bad copy $$case was not made"; exit 1; }; \
-	  TOP_OUT=$$folder $(OPENROAD) -no_init -exit tests/top/top_checks.tcl > $$folder/checks.log 2>&1 \
+	  $(TOP_TRIAL_EDGE_ENV) TOP_OUT=$$folder $(OPENROAD) -no_init -exit tests/top/top_checks.tcl > $$folder/checks.log 2>&1 \
 	    || { tail -n 20 $$folder/checks.log; echo "FAIL  the checks stopped on the bad copy $$case"; exit 1; }; \
 	  if ( $(call top_trial_judge,$$folder) ) > $$folder.log 2>&1; then \
 	    echo "the top trial passed the bad copy $$case"; exit 1; \
@@ -714,16 +738,17 @@ top-trial-bad:
 	done
 	@$(call top_trial_refused,$(TOP_TRIAL_BAD_DIR)/piece.log,piece,supply shapes of the top reach into the block)
 	@$(call top_trial_refused,$(TOP_TRIAL_BAD_DIR)/open_pin.log,open_pin,a sampled pin of the block has no wire)
-	@mkdir -p $(TOP_TRIAL_BAD_DIR)/m9_gap
-	@$(KLAYOUT) -zz -r tests/top/drc_bad_gds.py -rd out=$(TOP_TRIAL_BAD_DIR)/m9_gap/top.gds > $(TOP_TRIAL_BAD_DIR)/m9_gap/gds.log 2>&1
-	@$(call top_trial_deck,$(TOP_TRIAL_BAD_DIR)/m9_gap/top.gds,$(TOP_TRIAL_BAD_DIR)/m9_gap/top.lyrdb,$(TOP_TRIAL_BAD_DIR)/m9_gap/drc.log)
-	@if $(PYTHON) tests/top/drc_summary.py --report $(TOP_TRIAL_BAD_DIR)/m9_gap/top.lyrdb --top rlm_top_trial --block $(TOP) \
-	    > $(TOP_TRIAL_BAD_DIR)/m9_gap.log 2>&1; then \
-	  echo "the top's DRC passed M9 straps 0.5 um apart"; exit 1; \
+	@mkdir -p $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP)
+	@$(KLAYOUT) -zz -r tests/top/drc_bad_gds.py -rd out=$(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP)/top.gds -rd layer=$(TOP_TRIAL_LAYER) \
+	  > $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP)/gds.log 2>&1
+	@$(call top_trial_deck,$(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP)/top.gds,$(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP)/top.lyrdb,$(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP)/drc.log)
+	@if $(PYTHON) tests/top/drc_summary.py --report $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP)/top.lyrdb --top rlm_top_trial --block $(TOP) \
+	    > $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP).log 2>&1; then \
+	  echo "the top's DRC passed $(TOP_TRIAL_LAYER) straps 0.5 um apart"; exit 1; \
 	fi
-	@grep -m1 '^FAIL  top_drc: [1-9][0-9]* markers of M8, V8 or M9' $(TOP_TRIAL_BAD_DIR)/m9_gap.log \
-	  | sed 's/^FAIL  /refused as it must be: m9_gap, /' | grep . \
-	  || { cat $(TOP_TRIAL_BAD_DIR)/m9_gap.log; echo "FAIL  m9_gap was refused for another reason"; exit 1; }
+	@grep -m1 '^FAIL  top_drc: [1-9][0-9]* markers of M8, V8 or M9' $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP).log \
+	  | sed 's/^FAIL  /refused as it must be: $(TOP_TRIAL_GAP), /' | grep . \
+	  || { cat $(TOP_TRIAL_BAD_DIR)/$(TOP_TRIAL_GAP).log; echo "FAIL  $(TOP_TRIAL_GAP) was refused for another reason"; exit 1; }
 	cp views/$(LEVEL)_slow.lib $(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib
 	@if cmp -s views/$(LEVEL)_fast.lib $(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib; then echo "the two committed models are equal"; exit 1; fi
 	@if $(MAKE) --no-print-directory top-trial-arcs TOP_TRIAL_FAST_LIB=$(TOP_TRIAL_BAD_DIR)/fast_from_slow.lib \

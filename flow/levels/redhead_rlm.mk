@@ -16,3 +16,14 @@ FLOW_OUTLINE     := 202.5x162.0
 # M6 is left to the pass-through over the bank block.
 PDN_EDGE_LAYER   := M9
 PDN_CLEAR_LAYER  := M6
+
+# =============================================================================
+# Top trial
+# =============================================================================
+# The top's M9 straps abut the block's at the south and north edges. The die
+# is 237.06 x 196.56 um with the block at (17.28, 17.28) um, and each DRC
+# strip runs 5 um either side of one of those edges. The bad pin,
+# fft_in_data[0] on the west edge, moves 5 um east into the block.
+TOP_TRIAL_EDGES    := south north
+TOP_TRIAL_STRIPS   := 0,12.28,237.06,22.28 0,174.28,237.06,184.28
+TOP_TRIAL_PIN_MOVE := 5 0

@@ -16,6 +16,8 @@ top = layout.top_cell()
 clipped = pya.Layout()
 clipped.dbu = layout.dbu
 clip_top = clipped.create_cell(top.name)
+if not boxes.split():
+    raise RuntimeError("gds_clip.py: no strip is given")
 for text in boxes.split():
     x0, y0, x1, y1 = (float(value) for value in text.split(","))
     box = pya.DBox(x0, y0, x1, y1).to_itype(layout.dbu)

@@ -85,11 +85,29 @@ close $drc
 # Supply straps at the block's edge
 # -----------------------------------------------------------------------------
 # Any supply shape of the top that reaches into the block is a strap piece.
-# Each M9 strap of the block must reach the north and south edges and meet
-# there a top strap of its net with the same x range.
-set outline [$rlm getBBox]
-set pieces  0
-set top_m9  {}
+# Each strap of the block on its edge layer must reach both of the trial's
+# edges and meet there a top strap of its net with the same range across.
+set edges     $::env(TOP_EDGES)
+set edge_name $::env(TOP_EDGE_LAYER)
+if {$edges ni {"south north" "west east"}} {
+  error "top_checks.tcl: the trial's edges are south north or west east, not $edges"
+}
+set vertical [expr {$edges eq "south north"}]
+set across   [expr {$vertical ? "x" : "y"}]
+
+# A box as its range across the strap and its span along it
+proc strap_span {vertical x0 y0 x1 y1} {
+  if {$vertical} {
+    return [list $x0 $x1 $y0 $y1]
+  }
+  return [list $y0 $y1 $x0 $x1]
+}
+
+set outline   [$rlm getBBox]
+set edge_low  [expr {$vertical ? [$outline yMin] : [$outline xMin]}]
+set edge_high [expr {$vertical ? [$outline yMax] : [$outline xMax]}]
+set pieces    0
+set top_edge {}
 foreach net_name {VDD VSS} {
   foreach swire [[$db_block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -97,35 +115,36 @@ foreach net_name {VDD VSS} {
           && [$box yMin] < [$outline yMax] && [$box yMax] > [$outline yMin]} {
         incr pieces
       }
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend top_m9 [list $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $edge_name} {
+        lappend top_edge [list $net_name {*}[strap_span $vertical [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
       }
     }
   }
 }
 
 # The abstract may give one strap as several shapes.
-set block_m9 [dict create]
-set origin   [$rlm getLocation]
+set block_straps [dict create]
+set origin [$rlm getLocation]
 foreach mterm [[$rlm getMaster] getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} {
     continue
   }
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ne "M9"} {
+      if {[[$box getTechLayer] getName] ne $edge_name} {
         continue
       }
-      set key [list [$mterm getName] [expr {[$box xMin] + [lindex $origin 0]}] \
-        [expr {[$box xMax] + [lindex $origin 0]}]]
-      set y0 [expr {[$box yMin] + [lindex $origin 1]}]
-      set y1 [expr {[$box yMax] + [lindex $origin 1]}]
-      if {[dict exists $block_m9 $key]} {
-        lassign [dict get $block_m9 $key] old0 old1
-        set y0 [expr {min($y0, $old0)}]
-        set y1 [expr {max($y1, $old1)}]
+      lassign [strap_span $vertical \
+        [expr {[$box xMin] + [lindex $origin 0]}] [expr {[$box yMin] + [lindex $origin 1]}] \
+        [expr {[$box xMax] + [lindex $origin 0]}] [expr {[$box yMax] + [lindex $origin 1]}]] \
+        across0 across1 along0 along1
+      set key [list [$mterm getName] $across0 $across1]
+      if {[dict exists $block_straps $key]} {
+        lassign [dict get $block_straps $key] old0 old1
+        set along0 [expr {min($along0, $old0)}]
+        set along1 [expr {max($along1, $old1)}]
       }
-      dict set block_m9 $key [list $y0 $y1]
+      dict set block_straps $key [list $along0 $along1]
     }
   }
 }
@@ -134,28 +153,29 @@ set to_um    [expr {double([$db_block getDbUnitsPerMicron])}]
 set ends     0
 set abutted  0
 set unjoined {}
-dict for {key span} $block_m9 {
-  lassign $key net_name x0 x1
-  lassign $span y0 y1
-  foreach edge {south north} {
+dict for {key span} $block_straps {
+  lassign $key net_name across0 across1
+  lassign $span along0 along1
+  foreach edge $edges {
     incr ends
-    if {$edge eq "south"} {
-      set reaches [expr {$y0 == [$outline yMin]}]
+    set low [expr {$edge in {south west}}]
+    if {$low} {
+      set reaches [expr {$along0 == $edge_low}]
     } else {
-      set reaches [expr {$y1 == [$outline yMax]}]
+      set reaches [expr {$along1 == $edge_high}]
     }
     set met 0
-    foreach strap $top_m9 {
-      lassign $strap strap_net sx0 sx1 sy0 sy1
-      if {$strap_net eq $net_name && $sx0 == $x0 && $sx1 == $x1 \
-          && (($edge eq "south" && $sy1 == [$outline yMin]) || ($edge eq "north" && $sy0 == [$outline yMax]))} {
+    foreach strap $top_edge {
+      lassign $strap strap_net strap_across0 strap_across1 strap_along0 strap_along1
+      if {$strap_net eq $net_name && $strap_across0 == $across0 && $strap_across1 == $across1 \
+          && (($low && $strap_along1 == $edge_low) || (!$low && $strap_along0 == $edge_high))} {
         set met 1
       }
     }
     if {$reaches && $met} {
       incr abutted
     } else {
-      lappend unjoined [format "%s x %.2f %s%s%s" $net_name [expr {$x0 / $to_um}] $edge \
+      lappend unjoined [format "%s %s %.2f %s%s%s" $net_name $across [expr {$across0 / $to_um}] $edge \
         [expr {$reaches ? "" : ", block strap short of the edge"}] [expr {$met ? "" : ", no top strap"}]]
     }
   }

@@ -24,8 +24,9 @@ SUPPLIES   = ("VDD", "VSS")
 # Sampled ports and their clocks
 # -----------------------------------------------------------------------------
 # Sixteen FFT bits of each direction, spread over the bus so that the sample
-# covers the whole height of both edges. Neighbouring bits alternate between
-# M4 and M6, so the sample takes even and odd bits in turn.
+# covers the whole length of both edges. Neighbouring bits alternate between
+# two layers (M4 and M6 on the west and east edges, M5 and M7 on the south
+# and north edges), so the sample takes even and odd bits in turn.
 FFT_BITS = [34 * k + k % 2 for k in range(16)]
 
 SAMPLE = (

@@ -33,8 +33,9 @@ source $platform/setRC.tcl
 set block_x 17.28
 set block_y 17.28
 set margin  2.16
-set die_w   [expr {$block_x + 202.5 + $block_x}]
-set die_h   [expr {$block_y + 162.0 + $block_y}]
+lassign [split $::env(TOP_BLOCK_OUTLINE) x] block_w block_h
+set die_w   [expr {$block_x + $block_w + $block_x}]
+set die_h   [expr {$block_y + $block_h + $block_y}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_w $die_h] \
@@ -47,6 +48,13 @@ set db_block [ord::get_db_block]
 set to_um    [$db_block getDbUnitsPerMicron]
 set rlm      [$db_block findInst u_rlm]
 $rlm setPlacementStatus FIRM
+
+# An abstract of another level would be placed and routed without complaint.
+set master [$rlm getMaster]
+if {[$master getWidth] != round($block_w * $to_um) || [$master getHeight] != round($block_h * $to_um)} {
+  error [format "top_trial.tcl: the abstract is %.3f x %.3f um, the level's outline %s um" \
+    [expr {[$master getWidth] / double($to_um)}] [expr {[$master getHeight] / double($to_um)}] $::env(TOP_BLOCK_OUTLINE)]
+}
 
 tapcell \
   -distance       25 \
@@ -83,10 +91,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
 # pdngen keeps every strap one spacing away from a same-layer pin of a fixed
-# macro, its own net's included, so the M9 straps stop 2 um short of the
-# block. Each strap that faces a block M9 strap of its net at the north or
-# south edge is drawn again from its far end to that edge, where the two
-# abut. Nothing is drawn over the block.
+# macro, its own net's included, so the straps on the block's edge layer
+# stop 2 um short of the block. Each strap that faces a block strap of its
+# net at one of the trial's edges is drawn again from its far end to that
+# edge, where the two abut. Nothing is drawn over the block.
 proc block_supply_boxes {inst layer_name} {
   set boxes {}
   set origin [$inst getLocation]
@@ -108,45 +116,75 @@ proc block_supply_boxes {inst layer_name} {
   return $boxes
 }
 
-set m9       [[ord::get_db_tech] findLayer M9]
-set outline  [$rlm getBBox]
+# Straps are handled as their range across the strap and their span along
+# it, x and y for vertical straps, y and x for horizontal ones.
+proc strap_span {vertical x0 y0 x1 y1} {
+  if {$vertical} {
+    return [list $x0 $x1 $y0 $y1]
+  }
+  return [list $y0 $y1 $x0 $x1]
+}
+
+proc strap_box {vertical across0 across1 along0 along1} {
+  if {$vertical} {
+    return [list $across0 $along0 $across1 $along1]
+  }
+  return [list $along0 $across0 $along1 $across1]
+}
+
+set edges      $::env(TOP_EDGES)
+set edge_name  $::env(TOP_EDGE_LAYER)
+set edge_layer [[ord::get_db_tech] findLayer $edge_name]
+if {$edges ni {"south north" "west east"}} {
+  error "top_trial.tcl: the trial's edges are south north or west east, not $edges"
+}
+set vertical [expr {$edges eq "south north"}]
+if {$edge_layer eq "NULL" || [$edge_layer getDirection] ne [expr {$vertical ? "VERTICAL" : "HORIZONTAL"}]} {
+  error "top_trial.tcl: straps on $edge_name cannot meet the $edges edges"
+}
+set outline   [$rlm getBBox]
+set edge_low  [expr {$vertical ? [$outline yMin] : [$outline xMin]}]
+set edge_high [expr {$vertical ? [$outline yMax] : [$outline xMax]}]
 set extended 0
 # The abstract may give one strap as several shapes, so straps are taken by
-# net and x range.
+# net and range across.
 set block_straps {}
-foreach pin [block_supply_boxes $rlm M9] {
+foreach pin [block_supply_boxes $rlm $edge_name] {
   lassign $pin net_name px0 py0 px1 py1
-  lappend block_straps [list $net_name $px0 $px1]
+  lassign [strap_span $vertical $px0 $py0 $px1 $py1] low high
+  lappend block_straps [list $net_name $low $high]
 }
 foreach strap [lsort -unique $block_straps] {
-  lassign $strap net_name px0 px1
+  lassign $strap net_name low high
   set faced {}
   foreach swire [[$db_block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box xMin] != $px0 || [$box xMax] != $px1} {
+      if {[$box isVia] || [$box getTechLayer] ne $edge_layer} {
         continue
       }
-      if {[$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} {
-        lappend faced [list $swire $box]
+      lassign [strap_span $vertical [$box xMin] [$box yMin] [$box xMax] [$box yMax]] across0 across1 along0 along1
+      if {$across0 != $low || $across1 != $high} {
+        continue
+      }
+      if {$along1 <= $edge_low || $along0 >= $edge_high} {
+        lappend faced [list $swire $box $along0 $along1]
       }
     }
   }
-  foreach pair $faced {
-    lassign $pair swire box
-    set y0   [$box yMin]
-    set y1   [$box yMax]
+  foreach item $faced {
+    lassign $item swire box along0 along1
     set type [$box getWireShapeType]
-    if {$y1 <= [$outline yMin]} {
-      set y1 [$outline yMin]
+    if {$along1 <= $edge_low} {
+      set along1 $edge_low
     } else {
-      set y0 [$outline yMax]
+      set along0 $edge_high
     }
     odb::dbSBox_destroy $box
-    odb::dbSBox_create $swire $m9 $px0 $y0 $px1 $y1 $type
+    odb::dbSBox_create $swire $edge_layer {*}[strap_box $vertical $low $high $along0 $along1] $type
     incr extended
   }
 }
-puts "M9 straps run to the block's edge: $extended"
+puts "$edge_name straps run to the block's edge: $extended"
 
 # -----------------------------------------------------------------------------
 # Placement
