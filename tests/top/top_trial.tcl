@@ -88,7 +88,32 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# While the grid is built, a strip 0.54 um wide along each edge of the block
+# is blocked for the straps that run along that edge. The M6 pattern
+# continued north of redhead_rlm_ns put a VDD strap 0.213 um off the block's
+# north edge, the M5 straps ran down to it, and the router could not leave
+# the M5 pin fft_out_data[136] beneath them without a spacing violation. In
+# redhead_rlm every such strap lies farther off, and its grid is unchanged.
+set halo     [expr {round(0.54 * $to_um)}]
+set outline  [$rlm getBBox]
+set keep_out {}
+foreach {layer_name sides} {M5 {west east} M6 {south north} M7 {west east}} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach side $sides {
+    switch $side {
+      south {set box [list [$outline xMin] [expr {[$outline yMin] - $halo}] [$outline xMax] [$outline yMin]]}
+      north {set box [list [$outline xMin] [$outline yMax] [$outline xMax] [expr {[$outline yMax] + $halo}]]}
+      west  {set box [list [expr {[$outline xMin] - $halo}] [$outline yMin] [$outline xMin] [$outline yMax]]}
+      east  {set box [list [$outline xMax] [$outline yMin] [expr {[$outline xMax] + $halo}] [$outline yMax]]}
+    }
+    lappend keep_out [odb::dbObstruction_create $db_block $layer {*}$box]
+  }
+}
 pdngen
+foreach obstruction $keep_out {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # pdngen keeps every strap one spacing away from a same-layer pin of a fixed
 # macro, its own net's included, so the straps on the block's edge layer
@@ -142,7 +167,6 @@ set vertical [expr {$edges eq "south north"}]
 if {$edge_layer eq "NULL" || [$edge_layer getDirection] ne [expr {$vertical ? "VERTICAL" : "HORIZONTAL"}]} {
   error "top_trial.tcl: straps on $edge_name cannot meet the $edges edges"
 }
-set outline   [$rlm getBBox]
 set edge_low  [expr {$vertical ? [$outline yMin] : [$outline xMin]}]
 set edge_high [expr {$vertical ? [$outline yMax] : [$outline xMax]}]
 set extended 0
