@@ -17,3 +17,14 @@ FLOW_OUTLINE     := 162.0x202.5
 # supplies. M7 is left to the pass-through over the bank block.
 PDN_EDGE_LAYER   := M8
 PDN_CLEAR_LAYER  := M7
+
+# =============================================================================
+# Top trial
+# =============================================================================
+# The top's M8 straps abut the block's at the west and east edges. The die
+# is 196.56 x 237.06 um with the block at (17.28, 17.28) um, and each DRC
+# strip runs 5 um either side of one of those edges. The bad pin,
+# fft_in_data[0] on the south edge, moves 5 um north into the block.
+TOP_TRIAL_EDGES    := west east
+TOP_TRIAL_STRIPS   := 12.28,0,22.28,237.06 174.28,0,184.28,237.06
+TOP_TRIAL_PIN_MOVE := 0 5
