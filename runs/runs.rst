@@ -9,7 +9,8 @@ Every run that decided something is listed below, in order. Timing is the slow-c
 the functional mode and the fast-corner (FF) hold WNS, from the flow's own extraction unless the row says sign-off.
 Overflow is the global router's, DRC the router's own count, and area the standard-cell area without macros. Each
 run that changed the design has a record of its own in this folder. Runs r03 to r05 were made from the working
-tree just before the commit named, which holds the same files.
+tree just before the commit named, which holds the same files. Up to run r27 every run is of level ``redhead_rlm``; from
+release 2.2 on, the stage column names the level of each run.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +354,27 @@ tree just before the commit named, which holds the same files.
      - the project's timing counts each port budget from the reference register's arrival as sign-off does; FF setup
        WNS +181.2 ps (was +171.0 on ``res_data``), stand-alone read within 0.8 ps, bound back to 5 ps; layout
        unchanged; see r27_sdc_read.rst
+   * - r28
+     - 31db684 to 28d78c7
+     - ``redhead_rlm``: clean build of f9464d4 and the two-level flow, routed and views; ``redhead_rlm_ns``: four
+       routed layouts (ns1 to ns4), own checks on ns4
+     - +15.5 (ns4)
+     - 0
+     - +6.2 (ns4)
+     - 0 (11 gcell edges over adjusted capacity, all with free tracks)
+     - 0 (ns3: 72)
+     - 10,638 (ns4)
+     - ``redhead_rlm`` gives the routed DEF of 2.1 byte for byte; ``redhead_rlm_ns`` placed -25.1 ps, densest bin
+       56.2%; edge-fed drop 2.7% with the turned grid of 2.1, 1.42% with twice the M8 straps (ns4), channels keep
+       their M7; own checks and bad inputs pass; see r28_ns_layouts.rst
+   * - r29
+     - 28d78c7
+     - ``redhead_rlm_ns``: whole sign-off of ns4
+     - +19.5 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 3 of 3)
+     - 10,638
+     - SIGNOFF FAIL on the record alone, which held no figures of the level; 29 checks passed; 47.07 mW, drop
+       0.27%; see r29_ns_signoff.rst
