@@ -72,14 +72,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M8 and M9 straps have the block's width and pitch, and their offsets put
-# them on the block's own straps.
+# them on the block's own straps. The block's M8 straps are the level's
+# (TOP_M8_STRAPS), their offset moved by the block's place.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+set m8_straps [dict create {*}$::env(TOP_M8_STRAPS)]
+set m8_pitch  [dict get $m8_straps -pitch]
+dict set m8_straps -offset [format %.3f [expr {fmod([dict get $m8_straps -offset] + $block_y, $m8_pitch)}]]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 1.593
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 7.480
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 8.493
+add_pdn_stripe -grid core -layer M8 {*}$m8_straps
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 8.480
 
 add_pdn_connect -grid core -layers {M1 M2}
