@@ -15,3 +15,19 @@ redhead_rlm,setup_slack_ns,0.018916
 redhead_rlm,synth_cells,52350
 redhead_rlm,timed_endpoints,82814
 redhead_rlm,wire_length_um,549959
+redhead_rlm_ns,bench_coreset_cycles,283
+redhead_rlm_ns,bench_fft_latency_cycles,2
+redhead_rlm_ns,cell_area_um2,10637.6
+redhead_rlm_ns,core_area_um2,31249
+redhead_rlm_ns,die_area_um2,32805
+redhead_rlm_ns,die_aspect_ratio,0.8
+redhead_rlm_ns,excepted_endpoints,328
+redhead_rlm_ns,exceptions,7
+redhead_rlm_ns,hold_slack_ns,0.005764
+redhead_rlm_ns,max_delays_ns,0.833
+redhead_rlm_ns,period_ns,0.833
+redhead_rlm_ns,power_mw,47.0749
+redhead_rlm_ns,setup_slack_ns,0.019519
+redhead_rlm_ns,synth_cells,52350
+redhead_rlm_ns,timed_endpoints,82814
+redhead_rlm_ns,wire_length_um,529720
