@@ -643,6 +643,9 @@ Release     Commit     Command                        Result
 2.0         eca17ed    ``make signoff``               routed layout in build/flow, its views, the sign-off run,
                                                       the own checks and the test top
 2.1         f9464d4    ``make signoff``               the same at 833 ps
+2.2         a8fafa9    ``make signoff``               one synthesis, then the layouts of both levels in build/flow
+                                                      and build/flow_ns, their views, both sign-off runs and the
+                                                      own checks of each, side by side
 =========== ========== ============================== ===========================================================
 
 At commit 862c644 the RTL of rtl/ is that of release 1.0, and the change of release 1.1 is eco/flag_missing/: its

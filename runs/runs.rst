@@ -378,3 +378,15 @@ release 2.2 on, the stage column names the level of each run.
      - 10,638
      - SIGNOFF FAIL on the record alone, which held no figures of the level; 29 checks passed; 47.07 mW, drop
        0.27%; see r29_ns_signoff.rst
+   * - r30
+     - a8fafa9
+     - both levels: ``make signoff`` from a clean clone, ``signoff run --release``, CI
+     - +18.9, +19.5 (sign-off)
+     - 0
+     - +5.9, +5.8 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 3 of 3 on each)
+     - 10,606, 10,638
+     - release 2.2: SIGNOFF PASS on both levels with 30 checks and the record, every own check and bad input of
+       both, release runs PASS, CI 16 of 16 in 943 s; both layouts repeated runs r24 and r29; see
+       r30_release_2.2.rst
