@@ -14,6 +14,14 @@ def   = "$build/flow/6_final.def"
 gds   = "$build/flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Grid macro
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 

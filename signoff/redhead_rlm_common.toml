@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# redhead_rlm_common.toml    Sign-off settings shared by both levels
+# redhead_rlm_common.toml    Sign-off settings shared by every level
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
@@ -33,10 +33,7 @@ output_ns = [0.0, 4.0]
 # Macros
 # ------------------------------------------------------------------------------
 
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
+# The grid macro is named by each level's configuration.
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
