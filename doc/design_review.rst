@@ -322,7 +322,8 @@ The table below lists every finding.
        ``res_*`` pins, the BLER table flush east in the north half, and the control unit in the column beside the
        bank block near the APB pins.
      - placed timing by unit of the derivative; sign-off slack on the ``res_`` ports at SS
-     - met: at placement 9 endpoints failed (``u_cand.index_q`` at -23.9 ps, as in release 2.1, and one in
+     - met: at placement of the layout taken, ns4, the worst setup slack was -25.1 ps with TNS -169.5 ps (the
+       first layout, ns1, failed 9 endpoints: ``u_cand.index_q`` at -23.9 ps, as in release 2.1, and one in
        ``u_accum`` at -2.5 ps), none after repair; routed setup +15.5 ps at SS (runs r28 and r29)
    * - 2.2-R25
      - The statement of work fixes the FFT bus on the west and east edges, APB and results on the north edge and

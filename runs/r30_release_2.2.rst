@@ -99,13 +99,6 @@ The latency, depth and four-state reset checks simulate the RTL and read the syn
 levels share, so they ran once. The whole of ``make signoff`` took 6,388 s (106 minutes), with the two release runs
 beside it for most of that time.
 
-6. Not checked
-==============
-
-The sign-off DRC reads its sample of windows on each level, as in release 2.1. The test tops read M6 to M9 in
-strips across the edges where the supplies join, not the whole die. No layout stage needed the ECO stage, since
-both layouts closed after routing with no violation.
-
 5. CI
 =====
 
@@ -120,3 +113,11 @@ inputs, with the chain rules on the clock-tree layout of ``redhead_rlm``.
    pass  redhead_rlm_ns/check-floorplan
    pass  redhead_rlm_ns/check-floorplan-bad
    16 passed, 0 failed in 937 s
+
+6. Not checked
+==============
+
+The sign-off DRC reads its sample of windows on each level, as in release 2.1. The test tops read M6 to M9 in
+strips across the edges where the supplies join, not the whole die. No layout stage needed the ECO stage, since
+both layouts closed after routing with no violation.
+
