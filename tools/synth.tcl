@@ -29,8 +29,9 @@ foreach library $env(SYNTH_MACRO_LIBS) {
 read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $lef_dir/fakeram_256x64.lef
-read_lef $lef_dir/fakeram7_256x32.lef
+foreach library $env(SYNTH_MACRO_LIBS) {
+  read_lef $lef_dir/[file rootname [file tail $library]].lef
+}
 
 flow_source $platform/setRC.tcl
 

@@ -35,15 +35,16 @@ RVT_LIBS := \
   $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
+# GRID_MACRO comes from the level's settings.
 MACRO_LIBS := \
-  $(LIB_DIR)/fakeram_256x64.lib \
+  $(LIB_DIR)/$(GRID_MACRO).lib \
   $(LIB_DIR)/fakeram7_256x32.lib
 
 # =============================================================================
 # Lint
 # =============================================================================
 
-LINT_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+LINT_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/$(GRID_MACRO).v tb/models/fakeram7_256x32.v
 
 LINT_RUN = gatesyn lint --top $(TOP) --rules chip --no-async --rising-only \
   $(addprefix --ours ,$(LINT_MODELS)) $(addprefix -I ,$(RTL_INC)) $(RTL_FILES)
