@@ -26,15 +26,22 @@ $(error no layout settings for level $(LEVEL): $(LEVEL_SETTINGS) is missing)
 endif
 include $(LEVEL_SETTINGS)
 
-# Results of a level's own checks go to a folder of the level, so that both
+# Results of a level's own checks go to a folder of the level, so that the
 # levels can be checked side by side. redhead_rlm keeps the build folder.
 LEVEL_BUILD := $(if $(filter $(TOP),$(LEVEL)),$(BUILD),$(BUILD)/$(LEVEL))
+
+# A level names its design file and grid macro. The released levels share
+# design.json. A level with a design of its own builds it in folders with
+# the suffix DESIGN_SUFFIX (build/synth_wide, build/bench_wide).
+DESIGN_FILE   ?= design.json
+DESIGN_SUFFIX ?=
+GRID_MACRO    ?= fakeram_256x64
 
 # =============================================================================
 # Design
 # =============================================================================
 
-design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_FILE)")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
 
 RTL_FILES     := $(call design,d["files"])
 RTL_INC       := $(call design,d["inc"])
@@ -73,12 +80,13 @@ STAMPS := $(BUILD)/stamps.dry$(MAKELEVEL)
 $(shell rm -rf $(STAMPS); mkdir -p $(BUILD)/stamps; cp -pr $(BUILD)/stamps $(STAMPS))
 endif
 
-# Stages shared by the levels (model, bench, synthesis) keep their stamps in
-# the stamp folder itself, and the layout stages of a second level in a
-# folder of their own inside it.
-SHARED_STAMPS := $(STAMPS)
+# The model's stages keep their stamps in the stamp folder itself, and so do
+# the bench and synthesis of design.json. A design of its own keeps them in
+# a folder of its own, and a level other than redhead_rlm its layout stages.
+MODEL_STAMPS  := $(STAMPS)
+SHARED_STAMPS := $(STAMPS)$(if $(DESIGN_SUFFIX),/design$(DESIGN_SUFFIX))
 ifneq ($(LEVEL),$(TOP))
-STAMPS := $(SHARED_STAMPS)/$(LEVEL)
+STAMPS := $(MODEL_STAMPS)/$(LEVEL)
 endif
 
 # $(call stamp_writers,name): stamped stages whose outputs the stage reads
@@ -86,8 +94,9 @@ stamp_writers = $(foreach writer,$(patsubst OUTPUTS_%,%,$(filter OUTPUTS_%,$(.VA
   $(if $(filter $(OUTPUTS_$(writer)),$(INPUTS_$(1))),$(writer)))
 
 # $(call stamp_rerun,name): shell test that the stage would rerun
-SHARED_STAGES := tables cases bench synth
-stamp_file     = $(if $(filter $(SHARED_STAGES),$(1)),$(SHARED_STAMPS),$(STAMPS))/$(1).sha
+MODEL_STAGES  := tables cases
+SHARED_STAGES := bench synth
+stamp_file     = $(if $(filter $(MODEL_STAGES),$(1)),$(MODEL_STAMPS),$(if $(filter $(SHARED_STAGES),$(1)),$(SHARED_STAMPS),$(STAMPS)))/$(1).sha
 stamp_rerun    = { [ ! -e $(firstword $(OUTPUTS_$(1))) ] || [ $(call stamp_file,$(1)) -nt $(firstword $(OUTPUTS_$(1))) ]; }
 
 # $(call stamp_rule,folder)
@@ -104,12 +113,9 @@ $(1)/%.sha: FORCE
 	fi
 endef
 
-$(eval $(call stamp_rule,$(STAMPS)))
-ifneq ($(SHARED_STAMPS),$(STAMPS))
-$(eval $(call stamp_rule,$(SHARED_STAMPS)))
-endif
+$(foreach folder,$(sort $(STAMPS) $(SHARED_STAMPS) $(MODEL_STAMPS)),$(eval $(call stamp_rule,$(folder))))
 
-.PRECIOUS: $(STAMPS)/%.sha $(SHARED_STAMPS)/%.sha
+.PRECIOUS: $(STAMPS)/%.sha $(SHARED_STAMPS)/%.sha $(MODEL_STAMPS)/%.sha
 .PHONY: FORCE
 FORCE:
 
@@ -122,10 +128,10 @@ CASES_DIR := tests/cases
 INPUTS_tables := model/rlm_tables.py
 INPUTS_cases  := $(wildcard model/*.py)
 
-rtl/rlm_tables_pkg.sv: $(SHARED_STAMPS)/tables.sha
+rtl/rlm_tables_pkg.sv: $(MODEL_STAMPS)/tables.sha
 	$(PYTHON) model/rlm_tables.py --out $@
 
-$(BUILD)/model/cases.done: $(SHARED_STAMPS)/cases.sha
+$(BUILD)/model/cases.done: $(MODEL_STAMPS)/cases.sha
 	@mkdir -p $(@D)
 	$(PYTHON) model/gen_cases.py --out $(CASES_DIR)
 	touch $@
@@ -175,15 +181,15 @@ lint:
 # Bench
 # =============================================================================
 
-# One run for each plusargs entry of design.json, as sign-off runs them. A run
+# One run for each plusargs entry of the design file, as sign-off runs them. A run
 # passes when the simulator ends cleanly and the bench's last verdict line is
 # BENCH PASS; the simulator's own closing report may follow it.
-BENCH_DIR  := $(BUILD)/bench
-bench_runs  = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_DIR  := $(BUILD)/bench$(DESIGN_SUFFIX)
+bench_runs  = $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))'
 run_name    = $$(echo "$$arguments" | tr -d '+' | tr ' ' ',')
 bench_judge = [ $$status -eq 0 ] && grep '^BENCH ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log
 
-INPUTS_bench := design.json $(RTL_FILES) $(BENCH_FILES) tools/tools.mk
+INPUTS_bench := $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES) tools/tools.mk
 
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(SHARED_STAMPS)/bench.sha
 	rm -rf $(@D)
@@ -216,11 +222,11 @@ bench-fourstate:
 # Synthesis
 # =============================================================================
 
-SYNTH_DIR     := $(BUILD)/synth
+SYNTH_DIR     := $(BUILD)/synth$(DESIGN_SUFFIX)
 SYNTH_RUN_DIR := $(SYNTH_DIR)/run
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-INPUTS_synth   := design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+INPUTS_synth   := $(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 SETTINGS_synth := $(SLOW_LIBS) $(MACRO_LIBS)
 
 # The netlist is replaced only when its text changes, so that a new run that
@@ -268,7 +274,7 @@ include scripts/bench_bad.mk
 # Equivalence
 # =============================================================================
 
-EQUIV_DIR := $(BUILD)/equivalence
+EQUIV_DIR := $(BUILD)/equivalence$(DESIGN_SUFFIX)
 
 # synthesized netlist against the RTL
 $(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST)
@@ -305,7 +311,7 @@ equiv-place: $(EQUIV_PLACE).pass
 # does not apply, a failed synthesis, a difference or an undecided proof fails.
 # The formal proofs below replace this route in mutant-proofs.
 MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
-MUTANT_DIR     := $(BUILD)/mutants
+MUTANT_DIR     := $(BUILD)/mutants$(DESIGN_SUFFIX)
 
 .PHONY: mutant-proofs-equiv
 mutant-proofs-equiv: private SYNTH_RUN_DIR = ../synth
@@ -360,7 +366,7 @@ MUTANT_PROOF_SECONDS ?= 300
 # RTL the proof itself took 597 s and then 1,739 s beside other jobs. On the
 # 13-stage lane the lane magnitude proof took 1,098 s beside the bad inputs.
 MUTANT_PROOF_LIMITS  ?= grid_write_snapshot=3600 lane_magnitude_bit11=1500
-MUTANT_FORMAL_DIR    := $(BUILD)/mutant_proofs
+MUTANT_FORMAL_DIR    := $(BUILD)/mutant_proofs$(DESIGN_SUFFIX)
 
 # $(call mutant_proof,harness,patch,job folder) leaves the verdict, the exit
 # code of sby and the seconds taken in the job folder's status.txt

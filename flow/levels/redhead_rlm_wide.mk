@@ -1,0 +1,29 @@
+# =============================================================================
+# redhead_rlm_wide.mk    Layout settings of level redhead_rlm_wide
+# =============================================================================
+
+# The function, outline, pins and grid of redhead_rlm, with the grid built on
+# four fakeram_256x128 banks by its own design file.
+DESIGN_FILE      := design_wide.json
+DESIGN_SUFFIX    := _wide
+GRID_MACRO       := fakeram_256x128
+
+LEVEL_FLOW_DIR   := $(BUILD)/flow_wide
+FLOW_PLAN        := west_east
+FLOW_UTILIZATION := 0.46
+FLOW_ASPECT      := 1.25
+FLOW_CORRIDOR    := 19.44
+FLOW_OUTLINE     := 202.5x162.0
+
+# Power grid
+PDN_EDGE_LAYER   := M9
+PDN_CLEAR_LAYER  := M6
+PDN_M8_STRAPS    := -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.013
+
+# =============================================================================
+# Top trial
+# =============================================================================
+# As for redhead_rlm
+TOP_TRIAL_EDGES    := south north
+TOP_TRIAL_STRIPS   := 0,12.28,237.06,22.28 0,174.28,237.06,184.28
+TOP_TRIAL_PIN_MOVE := 5 0
