@@ -632,7 +632,7 @@ TOP_TRIAL_TAG      := $(subst M,m,$(TOP_TRIAL_LAYER))
 TOP_TRIAL_SETTINGS := FLOW_OUTLINE TOP_TRIAL_LAYER TOP_TRIAL_EDGES TOP_TRIAL_STRIPS TOP_TRIAL_PIN_MOVE
 
 TOP_TRIAL_EDGE_ENV = TOP_EDGE_LAYER='$(TOP_TRIAL_LAYER)' TOP_EDGES='$(TOP_TRIAL_EDGES)'
-TOP_TRIAL_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TOP_OUT='$(TOP_TRIAL_DIR)' TOP_THREADS='$(TOOL_THREADS)' \
+TOP_TRIAL_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' GRID_MACRO='$(GRID_MACRO)' TOP_OUT='$(TOP_TRIAL_DIR)' TOP_THREADS='$(TOOL_THREADS)' \
   TOP_BLOCK_LEF='$(TOP_TRIAL_LEF)' TOP_NETLIST='$(TOP_TRIAL_DIR)/top.v' TOP_SDC=tests/top/top_trial.sdc \
   TOP_ROUTE_PASSES='$(TOP_TRIAL_PASSES)' TOP_BLOCK_OUTLINE='$(FLOW_OUTLINE)' $(TOP_TRIAL_EDGE_ENV) \
   TOP_M8_STRAPS='$(PDN_M8_STRAPS)'
@@ -690,7 +690,7 @@ top-trial-arcs:
 	@$(PYTHON) tests/top/top_netlist.py --lef $(TOP_TRIAL_LEF) --top $(TOP_TRIAL_DIR)/arcs/top.v --wrapper $(TOP_TRIAL_DIR)/arcs/wrapper.v
 	@failed=0; for corner in slow fast; do \
 	  model=$$(if [ $$corner = slow ]; then echo '$(TOP_TRIAL_SLOW_LIB)'; else echo '$(TOP_TRIAL_FAST_LIB)'; fi); \
-	  arcs="PLATFORM_DIR=$(PLATFORM_DIR) ARC_CORNER=$$corner ARC_OUT=$(TOP_TRIAL_DIR)/arcs"; \
+	  arcs="PLATFORM_DIR=$(PLATFORM_DIR) GRID_MACRO=$(GRID_MACRO) ARC_CORNER=$$corner ARC_OUT=$(TOP_TRIAL_DIR)/arcs"; \
 	  $(call top_trial_run,arcs_model_$$corner,env $$arcs ARC_DESIGN=model ARC_MODEL=$$model ARC_NETLIST='$(TOP_TRIAL_DIR)/arcs/wrapper.v' $(STA) -no_init -exit tests/top/arc_compare.tcl); \
 	  $(call top_trial_run,arcs_block_$$corner,env $$arcs ARC_DESIGN=block ARC_NETLIST='$(VIEW_DIR)/$(TOP).v' ARC_SPEF='$(FLOW_DIR)/6_final.spef' $(STA) -no_init -exit tests/top/arc_compare.tcl); \
 	  $(PYTHON) tests/top/compare_arcs.py --corner $$corner --limit $(TOP_TRIAL_ARC_LIMIT) \

@@ -38,9 +38,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM macros have a typical Liberty view only, so they get twice the
-# derate of the standard cells at every corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# derate of the standard cells at every corner. The grid pattern matches the
+# 256x64 banks of the released levels and the 256x128 banks of the wide one.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 

@@ -20,7 +20,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $flow_vts {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(GRID_MACRO).lef
 read_lef $platform/lef/fakeram7_256x32.lef
 
 # -----------------------------------------------------------------------------
@@ -45,7 +45,7 @@ foreach corner $flow_corners {
     read_liberty -corner $corner ${lib}_AO_${vt}VT_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner ${lib}_OA_${vt}VT_${tag}_nldm_211120.lib.gz
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/$::env(GRID_MACRO).lib
   read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
 }
 

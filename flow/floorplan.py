@@ -14,6 +14,8 @@ import sys
 # -----------------------------------------------------------------------------
 # Rows (0.27) and the M4 and M5 tracks (0.048) share a period of 2.16 um, so a
 # bank whose corner sits on it has every M4 pin on a track in R0 and MY alike.
+# A bank flipped upside down (R180, MX) puts its pins half a track off there,
+# so its lower edge moves up by half the period, to 0.024 um modulo 0.048 um.
 SITE_WIDTH     = 0.054
 ROW_HEIGHT     = 0.27
 M4_PITCH       = 0.048
@@ -21,8 +23,10 @@ MACRO_GRID     = 2.16
 DBU            = 1000
 MACRO_EDGE_GAP = 14.0
 
-BANK_MASTER  = "fakeram_256x64"
 TABLE_MASTER = "fakeram7_256x32"
+
+# Bank orientations west and east of each channel, pins facing the channel
+BANK_ORIENTS = {"upright": ("MY", "R0"), "flipped": ("R180", "MX")}
 
 
 def snap_near(value, step):
@@ -55,9 +59,9 @@ def read_instances(netlist):
                 yield match.group(1), match.group(2).lstrip("\\")
 
 
-def bank_index(name):
+def bank_index(name, master):
     """The last number of a bank's hierarchical name is its bank."""
-    numbers = re.findall(r"(\d+)", name.replace(BANK_MASTER, ""))
+    numbers = re.findall(r"(\d+)", name.replace(master, ""))
     return int(numbers[-1]) if numbers else -1
 
 
@@ -81,7 +85,13 @@ def main():
     # south_north puts it flush with the west core edge above the south band
     # (FFT bus from south to north).
     parser.add_argument("--plan", choices=("west_east", "south_north"), default="west_east")
+    # Eight banks stand in two rows of four columns. Four banks of twice the
+    # height stand in one row, banks 0, 2, 1 and 3 from west to east, so that
+    # channel A serves banks 0 and 2 and channel B banks 1 and 3.
+    parser.add_argument("--bank-master", default="fakeram_256x64")
+    parser.add_argument("--bank-orient", choices=sorted(BANK_ORIENTS), default="upright")
     args = parser.parse_args()
+    bank_master = args.bank_master
 
     sizes = read_sizes(args.lef)
 
@@ -98,7 +108,7 @@ def main():
             unknown.add(master)
             continue
         width, height = sizes[master]
-        if master == BANK_MASTER:
+        if master == bank_master:
             banks.append(name)
             macro_area += width * height
         elif master == TABLE_MASTER:
@@ -108,8 +118,9 @@ def main():
             cell_area += width * height
     if unknown:
         sys.exit("floorplan.py: masters without LEF: " + " ".join(sorted(unknown)))
-    if len(banks) != 8 or len(tables) != 1:
-        sys.exit(f"floorplan.py: expected 8 banks and 1 table, found {len(banks)} and {len(tables)}")
+    if len(banks) not in (4, 8) or len(tables) != 1:
+        sys.exit(f"floorplan.py: expected 4 or 8 banks and 1 table, found {len(banks)} and {len(tables)}")
+    bank_count = len(banks)
 
     # -------------------------------------------------------------------------
     # Outline
@@ -142,34 +153,39 @@ def main():
     # -------------------------------------------------------------------------
     # Bank block
     # -------------------------------------------------------------------------
-    bank_width, bank_height = sizes[BANK_MASTER]
+    bank_width, bank_height = sizes[bank_master]
     block_width = 4 * bank_width + 2 * args.channel
     if args.plan == "south_north":
         block_x0 = core_x0
     else:
         block_x0 = core_x0 + snap_near((core_width - block_width) / 2, SITE_WIDTH)
     block_y0 = core_y0 + snap_near(args.corridor, MACRO_GRID)
+    if args.bank_orient == "flipped":
+        block_y0 += MACRO_GRID / 2
+    rows = bank_count // 4
     block_x1 = block_x0 + block_width
-    block_y1 = block_y0 + 2 * bank_height + args.row_gap
+    block_y1 = block_y0 + rows * bank_height + (rows - 1) * args.row_gap
 
     # Columns from west to east: bank pins face the channel on either side.
+    west, east = BANK_ORIENTS[args.bank_orient]
     columns = [
-        (block_x0, "MY"),
-        (block_x0 + bank_width + args.channel, "R0"),
-        (block_x0 + 2 * bank_width + args.channel, "MY"),
-        (block_x0 + 3 * bank_width + 2 * args.channel, "R0"),
+        (block_x0, west),
+        (block_x0 + bank_width + args.channel, east),
+        (block_x0 + 2 * bank_width + args.channel, west),
+        (block_x0 + 3 * bank_width + 2 * args.channel, east),
     ]
+    column_of = [0, 1, 2, 3] if rows == 2 else [0, 2, 1, 3]
     places = {}
-    for bank in range(8):
-        x, orient = columns[bank % 4]
+    for bank in range(bank_count):
+        x, orient = columns[column_of[bank % 4]]
         y = block_y0 + (bank // 4) * (bank_height + args.row_gap)
         places[bank] = (x, y, orient)
 
     by_index = {}
     for name in banks:
-        by_index.setdefault(bank_index(name), []).append(name)
-    if sorted(by_index) != list(range(8)) or any(len(v) != 1 for v in by_index.values()):
-        sys.exit("floorplan.py: bank numbers 0 to 7 not found in " + " ".join(sorted(banks)))
+        by_index.setdefault(bank_index(name, bank_master), []).append(name)
+    if sorted(by_index) != list(range(bank_count)) or any(len(v) != 1 for v in by_index.values()):
+        sys.exit(f"floorplan.py: bank numbers 0 to {bank_count - 1} not found in " + " ".join(sorted(banks)))
 
     table_width, table_height = sizes[TABLE_MASTER]
     table_x = core_x1 - table_width
@@ -219,7 +235,7 @@ def main():
         "",
         "set floorplan_macros {",
     ]
-    for bank in range(8):
+    for bank in range(bank_count):
         x, y, orient = places[bank]
         lines.append(f"  {{{{{by_index[bank][0]}}} {um(x)} {um(y)} {orient}}}")
     lines.append(f"  {{{{{tables[0]}}} {um(table_x)} {um(table_y)} R0}}")

@@ -25,6 +25,7 @@ FINAL_GDS      := $(FLOW_DIR)/6_final.gds
 # =============================================================================
 
 # Outline, plan and grid settings of each level are in flow/levels/.
+FLOW_BANK_ORIENT ?= upright
 PLACE_DENSITY    := 0.50
 PLACE_GUIDES     := 1
 
@@ -32,7 +33,7 @@ FLOW_LEFS := \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/$(GRID_MACRO).lef \
   $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 GDS_LIBRARIES := \
@@ -45,7 +46,7 @@ GDS_LIBRARIES := \
 # =============================================================================
 
 # The scripts read their settings from the environment.
-FLOW_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' DESIGN_NAME='$(TOP)' FLOW_BUILD='$(FLOW_DIR)' \
+FLOW_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' DESIGN_NAME='$(TOP)' GRID_MACRO='$(GRID_MACRO)' FLOW_BUILD='$(FLOW_DIR)' \
   FLOW_THREADS='$(TOOL_THREADS)' FLOW_NETLIST='$(SYNTH_NETLIST)' FLOW_PLAN='$(FLOW_PLAN)' \
   FLOW_SDC='$(SDC_FUNC)' FLOW_SHIFT_SDC='$(SDC_SHIFT)' \
   PLACE_DENSITY='$(PLACE_DENSITY)' PLACE_GUIDES='$(PLACE_GUIDES)' \
@@ -98,14 +99,15 @@ flow_replace = if cmp -s $(1).new $(1); then rm $(1).new; touch $(1); else mv $(
 OUTPUTS_synth := $(SYNTH_DIR)/synth.done $(SYNTH_NETLIST)
 
 INPUTS_1_0_plan   := $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.py
-SETTINGS_1_0_plan := $(PYTHON) $(FLOW_PLAN) $(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_CORRIDOR) $(FLOW_OUTLINE) $(FLOW_LEFS)
+SETTINGS_1_0_plan := $(PYTHON) $(FLOW_PLAN) $(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_CORRIDOR) $(FLOW_OUTLINE) $(FLOW_LEFS) \
+  $(GRID_MACRO) $(FLOW_BANK_ORIENT)
 OUTPUTS_1_0_plan  := $(FLOW_DIR)/1_0_plan.tcl
 
 $(STAMPS)/1_0_plan.sha: $(INPUTS_1_0_plan)
 $(FLOW_DIR)/1_0_plan.tcl: $(STAMPS)/1_0_plan.sha | $(FLOW_LOGS)
 	@$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --utilization $(FLOW_UTILIZATION) --aspect $(FLOW_ASPECT) --corridor $(FLOW_CORRIDOR) \
-	  --outline $(FLOW_OUTLINE) --plan $(FLOW_PLAN) --out $@.new
+	  --outline $(FLOW_OUTLINE) --plan $(FLOW_PLAN) --bank-master $(GRID_MACRO) --bank-orient $(FLOW_BANK_ORIENT) --out $@.new
 	@$(call flow_replace,$@)
 
 INPUTS_1_1_floorplan   := $(FLOW_DIR)/1_0_plan.tcl $(SYNTH_NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SHARED) \
@@ -126,7 +128,7 @@ OUTPUTS_1_2_pins  := $(FLOW_DIR)/1_2_pins.tcl
 $(STAMPS)/1_2_pins.sha: $(INPUTS_1_2_pins)
 $(FLOW_DIR)/1_2_pins.tcl: $(STAMPS)/1_2_pins.sha
 	@$(PYTHON) $(FLOW_SCRIPTS)/pins.py --def $(FLOW_DIR)/1_1_floorplan.def --plan $(FLOW_PLAN) \
-	  --bank-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --out $@.new
+	  --bank-lef $(PLATFORM_DIR)/lef/$(GRID_MACRO).lef --bank-master $(GRID_MACRO) --out $@.new
 	@$(call flow_replace,$@)
 
 INPUTS_1_floorplan   := $(FLOW_DIR)/1_1_floorplan.odb $(FLOW_DIR)/1_2_pins.tcl $(FLOW_SCRIPTS)/io.tcl $(FLOW_SHARED)
@@ -485,7 +487,7 @@ view_stage = echo "views     $(1) $(3)"; mkdir -p $(1)/logs; \
 VIEW_SDC_TOLERANCE ?= 5
 
 # $(call view_sdc_run,layout folder,mode,corner,SDC file,log)
-view_sdc_run = PLATFORM_DIR='$(PLATFORM_DIR)' READ_DESIGN=$(TOP) READ_VIEWS='$(1)/views' READ_SDC="$(4)" \
+view_sdc_run = PLATFORM_DIR='$(PLATFORM_DIR)' GRID_MACRO='$(GRID_MACRO)' READ_DESIGN=$(TOP) READ_VIEWS='$(1)/views' READ_SDC="$(4)" \
   READ_MODE=$(2) READ_CORNER=$(3) READ_REFERENCE='$(1)/reports/6_final.$(2).timing.rpt' \
   READ_TOLERANCE=$(VIEW_SDC_TOLERANCE) $(STA) -no_init -exit $(FLOW_SCRIPTS)/view_sdc_read.tcl > $(5) 2>&1
 

@@ -16,7 +16,9 @@ set to_um [expr {double([$block getDbUnitsPerMicron])}]
 # The grid is judged at the planned power, not at an activity guess: each
 # SRAM takes its own share and the logic shares the rest by cell area.
 set logic_power 0.030
-set macro_power [dict create fakeram_256x64 0.0025 fakeram7_256x32 0.0010]
+# A 256x128 bank holds the words of two 256x64 banks and takes the power of
+# two at 1.2 GHz, as the wide level's limits assume.
+set macro_power [dict create fakeram_256x64 0.0025 fakeram_256x128 0.00566 fakeram7_256x32 0.0010]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {

@@ -63,7 +63,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 # Over the banks the grid drops to M5 and reaches M8 by stacked vias alone,
 # which leaves M6 and M7 to the pass-through wires.
-define_pdn_grid -macro -cells {fakeram_256x64} -name banks \
+define_pdn_grid -macro -cells [list $::env(GRID_MACRO)] -name banks \
   -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M8} -max_rows 2 -cut_pitch 0.078

@@ -99,6 +99,7 @@ def main():
     # on the west edge.
     parser.add_argument("--plan", choices=("west_east", "south_north"), default="west_east")
     parser.add_argument("--bank-lef", help="LEF of the grid bank, whose span bounds the FFT pins")
+    parser.add_argument("--bank-master", default="fakeram_256x64")
     args = parser.parse_args()
 
     die, tracks, ports = read_def(args.def_file)
@@ -184,10 +185,10 @@ def south_north_places(args, die, fft_in, fft_out, apb, clock_reset, result, sca
     # both buses lies at the same x, the lowest bit at the west end.
     if not args.bank_lef:
         sys.exit("pins.py: the south_north plan needs --bank-lef")
-    banks = read_macros(args.def_file, "fakeram_256x64")
+    banks = read_macros(args.def_file, args.bank_master)
     if len(banks) != 8:
         sys.exit(f"pins.py: {len(banks)} grid banks in {args.def_file}, not 8")
-    bank_width, bank_height = read_size(args.bank_lef, "fakeram_256x64")
+    bank_width, bank_height = read_size(args.bank_lef, args.bank_master)
     span_low = min(x for x, _ in banks) + FFT_INSET_UM
     span_high = max(x for x, _ in banks) + bank_width - FFT_INSET_UM
     for edge, group in (("south", fft_in), ("north", fft_out)):

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     lappend strips [list [$box xMax] [expr {[$box xMax] + $strip_width}] [$box yMin] [$box yMax]]
   } else {
     lappend strips [list [expr {[$box xMin] - $strip_width}] [$box xMin] [$box yMin] [$box yMax]]

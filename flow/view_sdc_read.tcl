@@ -32,7 +32,7 @@ foreach vt {L R SL} {
   read_liberty ${lib}_AO_${vt}VT_${tag}_nldm_211120.lib.gz
   read_liberty ${lib}_OA_${vt}VT_${tag}_nldm_211120.lib.gz
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$::env(GRID_MACRO).lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_verilog $view_dir/$design.v
 link_design $design

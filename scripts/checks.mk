@@ -315,7 +315,7 @@ PATHS_DEF        ?= $(ROUTED_DEF)
 
 # $(call path_groups,mode,corner,check,constraints)
 path_groups = echo "paths     $(1) $(2) $(3)"; \
-  PLATFORM_DIR='$(PLATFORM_DIR)' PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_CHECK=$(3) PATHS_SDC='$(4)' \
+  PLATFORM_DIR='$(PLATFORM_DIR)' GRID_MACRO='$(GRID_MACRO)' PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_CHECK=$(3) PATHS_SDC='$(4)' \
   PATHS_DEF='$(PATHS_DEF)' PATHS_SPEF='$(PATHS_PARASITICS)/$(2).spef' PATHS_LIBERTY='$(PATHS_SIGNOFF)/liberty' \
   PATHS_OUT='$(PATHS_DIR)' $(OPENROAD) -exit -no_splash -no_init -threads $(TOOL_THREADS) scripts/path_groups.tcl \
   > $(PATHS_DIR)/$(1).$(2).log 2>&1 \
@@ -370,7 +370,7 @@ TARGETS_CHECK    = $(PYTHON) scripts/check_targets.py $(TARGET_LIMITS)
 TARGETS_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 # $(call leakage_run,netlist,report)
-leakage_run = LEAKAGE_LIB_DIR='$(LIB_DIR)' LEAKAGE_NETLIST='$(1)' LEAKAGE_TOP='$(TOP)' \
+leakage_run = GRID_MACRO='$(GRID_MACRO)' LEAKAGE_LIB_DIR='$(LIB_DIR)' LEAKAGE_NETLIST='$(1)' LEAKAGE_TOP='$(TOP)' \
   $(call PNR_RUN,scripts/leakage.tcl,$(2).log) > /dev/null 2>&1 || { tail -n 20 $(2).log; exit 1; }; \
   grep '^FIGURE leakage' $(2).log > $(2); cat $(2)
 

@@ -10,7 +10,7 @@ foreach flavour {RVT LVT SLVT} {
     read_liberty $lib
   }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$::env(GRID_MACRO).lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 
 read_verilog $::env(LEAKAGE_NETLIST)

@@ -36,7 +36,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(GRID_MACRO).lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(PATHS_DEF)
 
@@ -53,7 +53,7 @@ foreach vt {RVT LVT SLVT} {
     ${prefix}_SEQ_${vt}_${corner}_nldm_220123.lib \
     ${prefix}_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
-lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib
+lappend libraries $platform/lib/NLDM/$::env(GRID_MACRO).lib $platform/lib/NLDM/fakeram7_256x32.lib
 
 foreach library $libraries {
   set copy $::env(PATHS_LIBERTY)$library
@@ -212,10 +212,10 @@ set groups {
     {-from {domain pclk} -to {domain clk}}
   }
   func bank "Bank registers to SRAM" {setup hold} {
-    {-from {registers u_grid.bank*} -to {macro_inputs fakeram_256x64}}
+    {-from {registers u_grid.bank*} -to [list macro_inputs $::env(GRID_MACRO)]}
   }
   func read "SRAM to read register" {setup hold} {
-    {-from {macros fakeram_256x64} -to {data_inputs u_grid.bank*.read_data_q*}}
+    {-from [list macros $::env(GRID_MACRO)] -to {data_inputs u_grid.bank*.read_data_q*}}
   }
   func gather "Gather to lane input" {setup hold} {
     {-from {registers u_gather.*} -to {data_inputs g_lane*}}

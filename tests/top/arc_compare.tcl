@@ -23,7 +23,7 @@ if {$design eq "block"} {
     read_liberty ${lib}_AO_${vt}VT_${tag}_nldm_211120.lib.gz
     read_liberty ${lib}_OA_${vt}VT_${tag}_nldm_211120.lib.gz
   }
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/$::env(GRID_MACRO).lib
   read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
   read_verilog $::env(ARC_NETLIST)
   link_design redhead_rlm
@@ -100,8 +100,8 @@ if {$design eq "block"} {
   set_timing_derate -late  1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late  1.05 -net_delay
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x*]
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
   write_arcs $::env(ARC_OUT)/derated_$corner.txt
