@@ -6,8 +6,11 @@
 SRAM to every lane input register of a flat redhead_rlm netlist.
 
 Every path must pass exactly four stages (SRAM, read-data register, transport
-register, lane input register). The Liberty files give pin directions and say
-which cells hold state.
+register, lane input register). Bank b holds read-data slots
+b * slots_per_bank up to (b + 1) * slots_per_bank - 1, and slot j reaches lane
+j, or lane j xor 4 for a window that starts at slot 4, so each bank must reach
+exactly those lanes. The Liberty files give pin directions and say which cells
+hold state.
 """
 
 import argparse
@@ -16,7 +19,6 @@ import re
 import sys
 from collections import defaultdict, namedtuple
 
-BANKS = 8
 LANES = 8
 DEPTH = 4
 SEARCH_LIMIT = 8
@@ -420,12 +422,28 @@ def search(netlist, cells):
 # =============================================================================
 # Main
 # =============================================================================
+def bank_lanes(banks, slots_per_bank):
+    """Lanes that each bank's read data reaches through the gather."""
+    lanes = {}
+    for bank in range(banks):
+        slots = range(bank * slots_per_bank, (bank + 1) * slots_per_bank)
+        lanes[bank] = sorted(set(slots) | {slot ^ 4 for slot in slots})
+    return lanes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", default="redhead_rlm")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file (repeat)")
+    parser.add_argument("--banks", type=int, default=8, help="grid banks")
+    parser.add_argument("--slots-per-bank", type=int, default=1, help="read-data slots of one bank word")
     parser.add_argument("netlist")
     args = parser.parse_args()
+
+    if args.banks < 1 or args.slots_per_bank < 1 or args.banks * args.slots_per_bank != LANES:
+        print(f"FAIL  {args.banks} banks of {args.slots_per_bank} slots do not fill the {LANES} read-data slots")
+        return 1
+    expected_lanes = bank_lanes(args.banks, args.slots_per_bank)
 
     try:
         netlist = Netlist(args.netlist, args.top)
@@ -444,8 +462,8 @@ def main():
         lane_widths[lane] += 1
     print(f"found  {sum(len(r) for r in sources.values())} bank address register bits in banks "
           f"{sorted(sources)}, {len(targets)} lane input register bits in lanes {sorted(lane_widths)}")
-    if sorted(sources) != list(range(BANKS)):
-        failures.append(f"bank address registers of banks {sorted(sources)}, expected 0 to {BANKS - 1}")
+    if sorted(sources) != list(range(args.banks)):
+        failures.append(f"bank address registers of banks {sorted(sources)}, expected 0 to {args.banks - 1}")
     if sorted(lane_widths) != list(range(LANES)):
         failures.append(f"lane input registers of lanes {sorted(lane_widths)}, expected 0 to {LANES - 1}")
 
@@ -453,10 +471,14 @@ def main():
     print(f"{'bank':>4}  {'lane':>4}  {'stages':<10} through SRAM")
     largest = 0
     reached_lanes = set()
-    for bank in range(BANKS):
+    for bank in range(args.banks):
         banks_lanes = sorted(lane for (source, lane) in found if source == bank and lane is not None)
         if not banks_lanes:
             failures.append(f"bank {bank} reaches no lane input register")
+        for lane in sorted(set(expected_lanes[bank]) - set(banks_lanes)):
+            failures.append(f"bank {bank} does not reach lane {lane}, which its slots feed")
+        for lane in sorted(set(banks_lanes) - set(expected_lanes[bank])):
+            failures.append(f"bank {bank} reaches lane {lane}, which none of its slots feeds")
         for lane in banks_lanes:
             reached_lanes.add(lane)
             depths = sorted({depth for depth, _ in found[(bank, lane)]})

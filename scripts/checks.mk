@@ -10,6 +10,11 @@ CHECKS_DIR  ?= $(LEVEL_BUILD)/checks
 CHECK_LIBS   = $(SLOW_LIBS) $(MACRO_LIBS)
 CHECK_CASES := tests/cases
 
+# Grid banks of the level, bank b holding read-data slots b * GRID_SLOTS_PER_BANK
+# on. The released levels have eight banks of one slot.
+GRID_BANKS          ?= 8
+GRID_SLOTS_PER_BANK ?= 1
+
 # $(call check_tree,folder): a copy of rtl/ and tb/ in which a bad input is
 # made, with the test cases linked beside it.
 check_tree = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && ln -s $(CURDIR)/tests $(1)/tests
@@ -82,17 +87,22 @@ check-latency-bad:
 # =============================================================================
 DEPTH_DIR     = $(CHECKS_DIR)/depth
 DEPTH_NETLIST ?= $(SYNTH_NETLIST)
-DEPTH_CHECK    = $(PYTHON) scripts/check_depth.py --top $(TOP) $(addprefix --lib ,$(CHECK_LIBS))
+DEPTH_CHECK    = $(PYTHON) scripts/check_depth.py --top $(TOP) --banks $(GRID_BANKS) \
+  --slots-per-bank $(GRID_SLOTS_PER_BANK) $(addprefix --lib ,$(CHECK_LIBS))
 
 .PHONY: check-depth check-depth-bad
 check-depth:
 	@mkdir -p $(DEPTH_DIR)
 	$(DEPTH_CHECK) $(DEPTH_NETLIST)
 
+# Lane 5 past its transport register, and lane 5 on the data of lane 3, which
+# keeps four stages but comes from banks whose slots do not feed lane 5
 check-depth-bad:
 	@mkdir -p $(DEPTH_DIR)
 	$(PYTHON) $(CHECK_CASES)/bad_depth/bypass_transport.py $(DEPTH_NETLIST) $(DEPTH_DIR)/bad.v
 	@$(call expect_failure,$(DEPTH_CHECK) $(DEPTH_DIR)/bad.v,$(DEPTH_DIR)/bad.log,^FAIL  bank [0-9] to lane 5: \[3\] stages)
+	$(PYTHON) $(CHECK_CASES)/bad_depth/cross_lanes.py $(DEPTH_NETLIST) $(DEPTH_DIR)/crossed.v
+	@$(call expect_failure,$(DEPTH_CHECK) $(DEPTH_DIR)/crossed.v,$(DEPTH_DIR)/crossed.log,^FAIL  bank [0-9] reaches lane 5, which none)
 
 # =============================================================================
 # Threshold flavours

@@ -8,6 +8,10 @@ DESIGN_FILE      := design_wide.json
 DESIGN_SUFFIX    := _wide
 GRID_MACRO       := fakeram_256x128
 
+# Bank w holds read-data slots 2w and 2w+1 in the two halves of its word.
+GRID_BANKS          := 4
+GRID_SLOTS_PER_BANK := 2
+
 LEVEL_FLOW_DIR   := $(BUILD)/flow_wide
 FLOW_PLAN        := west_east
 FLOW_UTILIZATION := 0.46
