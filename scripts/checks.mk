@@ -52,9 +52,10 @@ checks-level-bad: $(addsuffix -bad,$(LEVEL_CHECKS))
 # paths must be absolute.
 LATENCY_DIR     = $(abspath $(CHECKS_DIR)/latency)
 LATENCY_MONITOR := tb/monitor/rlm_latency_monitor.sv
+LATENCY_GRID     = +define+RLM_GRID_BANKS=$(GRID_BANKS) +define+RLM_GRID_SLOTS_PER_BANK=$(GRID_SLOTS_PER_BANK)
 
 # $(call latency_run,log,plusargs)
-latency_run = $(call SIM_FOURSTATE,+test=workload $(2)) > $(1) 2>&1 || true; \
+latency_run = $(call SIM_FOURSTATE,$(LATENCY_GRID) +test=workload $(2)) > $(1) 2>&1 || true; \
   grep -E '^(NOTE  (write )?latency|ERROR (write )?latency|FIGURE (bank_to_lane|write_latency_d)_cycles|(WRITE )?LATENCY PASS|BENCH )' \
     $(1) | head -n 30; \
   grep -q '^FIGURE bank_to_lane_cycles 4$$' $(1) && grep -q '^LATENCY PASS' $(1) && ! grep -q '^BENCH FAIL latency' $(1) \
@@ -71,14 +72,24 @@ check-latency:
 	@mkdir -p $(LATENCY_DIR)
 	@$(call latency_run,$(LATENCY_DIR)/workload.log)
 
-# A grid with one more register before the lanes, and a run whose measured D
-# is one cycle late
+# A bad copy of the level's grid, and a run whose measured D is one cycle
+# late. The grid of eight banks gets one more register before the lanes. The
+# wide grid gets one more register ahead of bank 1's address, so that only
+# bank 1's lanes (2, 3, 6 and 7) load too soon after it.
+LATENCY_GRID_RTL := $(filter %/rlm_grid.sv,$(RTL_FILES))
+LATENCY_BAD_SED  := $(CHECK_CASES)/bad_latency/$(patsubst rtl/%.sv,%.sed,$(LATENCY_GRID_RTL))
+ifeq ($(GRID_SLOTS_PER_BANK),1)
+LATENCY_BAD_REFUSAL := ^FIGURE bank_to_lane_cycles [0-35-9]$$
+else
+LATENCY_BAD_REFUSAL := ^ERROR latency .*: lane [2367] input register loaded [0-35-9] cycles after
+endif
+
 check-latency-bad: BENCH_FILES += $(LATENCY_MONITOR)
 check-latency-bad:
 	@$(call check_tree,$(LATENCY_DIR)/bad)
-	@sed -i -f $(CHECK_CASES)/bad_latency/rlm_grid.sed $(LATENCY_DIR)/bad/rtl/rlm_grid.sv
-	@if cmp -s rtl/rlm_grid.sv $(LATENCY_DIR)/bad/rtl/rlm_grid.sv; then echo "FAIL  the bad grid was not made"; exit 1; fi
-	@$(call expect_failure,( cd $(LATENCY_DIR)/bad && $(call latency_run,$(LATENCY_DIR)/bad/workload.log) ),$(LATENCY_DIR)/bad.log,^FIGURE bank_to_lane_cycles [0-35-9]$$)
+	@sed -i -f $(LATENCY_BAD_SED) $(LATENCY_DIR)/bad/$(LATENCY_GRID_RTL)
+	@if cmp -s $(LATENCY_GRID_RTL) $(LATENCY_DIR)/bad/$(LATENCY_GRID_RTL); then echo "FAIL  the bad grid was not made"; exit 1; fi
+	@$(call expect_failure,( cd $(LATENCY_DIR)/bad && $(call latency_run,$(LATENCY_DIR)/bad/workload.log) ),$(LATENCY_DIR)/bad.log,$(LATENCY_BAD_REFUSAL))
 	@$(call expect_failure,( $(call latency_run,$(LATENCY_DIR)/late_write.log,+write_latency_skew=1) ),$(LATENCY_DIR)/late_write.judge.log,^FIGURE write_latency_d_cycles 10$$)
 	@grep -E '^(FAIL  estimator write latency D|ERROR write latency)' $(LATENCY_DIR)/late_write.judge.log | head -n 2
 

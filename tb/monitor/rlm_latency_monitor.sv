@@ -5,9 +5,10 @@
 `timescale 1ns/1ps
 
 module rlm_latency_monitor #(
-  parameter int BANKS   = 8,
-  parameter int LANES   = 8,
-  parameter int LATENCY = 4
+  parameter int BANKS          = 8,
+  parameter int SLOTS_PER_BANK = 1,
+  parameter int LANES          = 8,
+  parameter int LATENCY        = 4
 ) (
   input logic clk,
   input logic rst,
@@ -45,9 +46,14 @@ module rlm_latency_monitor #(
   // Bank address register loads
   // ---------------------------------------------------------------------------
   // A load is for a read when the grid grants a read request in that cycle.
-  // Bank b feeds lane b, or lane b xor 4 when the window starts at bank 4,
+  // Bank b holds read-data slots b * SLOTS_PER_BANK up to the next bank's.
+  // Slot j feeds lane j, or lane j xor 4 when the window starts at slot 4,
   // and only lanes that carry a data RE load their input register.
   logic [BANKS-1:0] address_clk;
+
+  initial
+    if (BANKS * SLOTS_PER_BANK != LANES)
+      $fatal(1, "latency monitor: %0d banks of %0d slots do not fill %0d lanes", BANKS, SLOTS_PER_BANK, LANES);
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     assign address_clk[b] = u_grid.bank[b].address_clk;
@@ -56,11 +62,13 @@ module rlm_latency_monitor #(
       int lane;
       if (running() && u_grid.rq_valid === 1'b1 && u_grid.gw_valid === 1'b0) begin
         bank_loads++;
-        lane = (u_grid.rq_half === 1'b1) ? (b ^ 4) : b;
-        if (u_grid.rq_tag.data_re[lane] === 1'b1)
-          expected[lane].push_back(cycle);
-        else
-          masked_loads++;
+        for (int slot = b * SLOTS_PER_BANK; slot < (b + 1) * SLOTS_PER_BANK; slot++) begin
+          lane = (u_grid.rq_half === 1'b1) ? (slot ^ 4) : slot;
+          if (u_grid.rq_tag.data_re[lane] === 1'b1)
+            expected[lane].push_back(cycle);
+          else
+            masked_loads++;
+        end
       end
     end
   end
@@ -120,7 +128,19 @@ module rlm_latency_monitor #(
 
 endmodule
 
-bind redhead_rlm rlm_latency_monitor u_latency_monitor (
+// The make target gives the level's grid. The defaults are the eight banks
+// of the released levels.
+`ifndef RLM_GRID_BANKS
+`define RLM_GRID_BANKS 8
+`endif
+`ifndef RLM_GRID_SLOTS_PER_BANK
+`define RLM_GRID_SLOTS_PER_BANK 1
+`endif
+
+bind redhead_rlm rlm_latency_monitor #(
+  .BANKS          (`RLM_GRID_BANKS),
+  .SLOTS_PER_BANK (`RLM_GRID_SLOTS_PER_BANK)
+) u_latency_monitor (
   .clk     (clk),
   .rst     (rst),
   .scan_en (scan_en)
@@ -224,8 +244,8 @@ module rlm_write_latency_monitor #(
   // ---------------------------------------------------------------------------
   // Grid writes
   // ---------------------------------------------------------------------------
-  // All eight banks load the row's address in one cycle, so bank 0 stands for
-  // them.
+  // Every bank loads the row's address in one cycle, so bank 0 stands for
+  // them all.
   always @(posedge u_grid.bank[0].address_clk) begin
     longint latency;
     if (running() && u_grid.gw_valid === 1'b1 && pending.size() != 0 &&
