@@ -23,7 +23,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_depth import Netlist, ParseError, read_liberty, resolve_aliases  # noqa: E402
 from check_scan import read_chains, verilog_expression  # noqa: E402
 
-ARRAYS = [f"u_grid.bank[{bank}].u_sram.u_ram" for bank in range(8)] + ["u_table.u_sram.u_ram"]
+WORD_BITS = 128
 SCAN_ENABLE = "scan_en"
 MAX_GATE_INPUTS = 6
 IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
@@ -224,7 +224,8 @@ def write_probes(design, blocks, path):
         lines.append(f"assign write_pin[{index}] = {design.reference(block.pin_net)};")
         lines.append(f"assign chip_enable[{index}] = {design.reference(block.enable_net)};")
     lines.append("")
-    lines.append("task automatic store_word(input int array, input int address, input logic [63:0] value);")
+    lines.append("task automatic store_word(input int array, input int address, "
+                 f"input logic [{WORD_BITS - 1}:0] value);")
     lines.append("  case (array)")
     for index, block in enumerate(blocks):
         lines.append(f"    {index}: dut.\\{block.name} .mem[address] = value[{block.width - 1}:0];")
@@ -232,10 +233,10 @@ def write_probes(design, blocks, path):
     lines.append("  endcase")
     lines.append("endtask")
     lines.append("")
-    lines.append("function automatic logic [63:0] stored_word(input int array, input int address);")
+    lines.append(f"function automatic logic [{WORD_BITS - 1}:0] stored_word(input int array, input int address);")
     lines.append("  case (array)")
     for index, block in enumerate(blocks):
-        lines.append(f"    {index}: return 64'(dut.\\{block.name} .mem[address]);")
+        lines.append(f"    {index}: return {WORD_BITS}'(dut.\\{block.name} .mem[address]);")
     lines.append("    default: return 'x;")
     lines.append("  endcase")
     lines.append("endfunction")
@@ -421,13 +422,17 @@ def prepare(args):
     tree = design.scan_tree()
     print(f"found  {len(tree)} nets of the {SCAN_ENABLE} tree")
 
+    arrays = [f"u_grid.bank[{bank}].u_sram.u_ram" for bank in range(args.banks)] + ["u_table.u_sram.u_ram"]
     macros = {instance.name: instance for instance in netlist.instances
               if instance.cell in cells and cells[instance.cell].memory}
     failures = []
-    if sorted(macros) != sorted(ARRAYS):
-        failures.append(f"SRAMs {sorted(macros)}, expected {ARRAYS}")
+    if sorted(macros) != sorted(arrays):
+        failures.append(f"SRAMs {sorted(macros)}, expected {arrays}")
+    wide = [name for name, macro in macros.items() if len(macro.pins["wd_in"]) > WORD_BITS]
+    if wide:
+        failures.append(f"SRAMs wider than the bench's {WORD_BITS}-bit words: {' '.join(sorted(wide))}")
     blocks = []
-    for name in ARRAYS:
+    for name in arrays:
         if name not in macros:
             continue
         blocks.append(trace_block(design, macros[name], tree))
@@ -624,6 +629,7 @@ def main():
     first.add_argument("--top", default="redhead_rlm")
     first.add_argument("--netlist", required=True)
     first.add_argument("--lib", action="append", required=True)
+    first.add_argument("--banks", type=int, default=8, help="grid banks")
     first.add_argument("--out", required=True)
     second = commands.add_parser("judge")
     second.add_argument("--arrays", required=True)

@@ -187,6 +187,18 @@ check-clocks-bad:
 # takes the chain list of the stitch, and the routed netlist and every check
 # on it the list of the chains as reordered after the clock tree.
 SCAN_DIR            = $(CHECKS_DIR)/scan
+SCAN_SYNTH_DIR      = $(CHECKS_DIR)/scan_synth
+
+# A level without a layout can run the checks of the routed netlist on its
+# synthesized netlist, with scan twins stitched in netlist order (make
+# scan-synth-stitched, then the check with SCAN_FROM_SYNTH=1).
+# Their results then go to folders with the suffix _synth.
+SCAN_SYNTH_SUFFIX   = $(if $(SCAN_FROM_SYNTH),_synth)
+ifneq ($(SCAN_FROM_SYNTH),)
+SCAN_ROUTED_NETLIST ?= $(SCAN_SYNTH_DIR)/netlist.v
+SCAN_ROUTED_CHAINS  ?= $(SCAN_SYNTH_DIR)/chains.txt
+endif
+
 SCAN_NETLIST       ?= $(PLACED_NETLIST)
 SCAN_CHAINS        ?= $(PLACED_CHAINS)
 SCAN_ROUTED_NETLIST ?= $(FLOW_DIR)/6_final.v
@@ -194,6 +206,12 @@ SCAN_ROUTED_CHAINS  ?= $(ORDERED_CHAINS)
 SCAN_KIT      = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_BENCH   := tb/scan/rlm_scan_tb.sv
 SCAN_PREPARE  = $(PYTHON) scripts/check_scan.py prepare $(addprefix --lib ,$(SLOW_LIBS))
+SCAN_SRAM_MODELS := tb/models/$(GRID_MACRO).v tb/models/fakeram7_256x32.v
+
+.PHONY: scan-synth-stitched
+scan-synth-stitched: $(SYNTH_NETLIST)
+	@mkdir -p $(SCAN_SYNTH_DIR)
+	$(PYTHON) tests/scan/stitch_synthesized.py $(SYNTH_NETLIST) $(SCAN_SYNTH_DIR)/netlist.v $(SCAN_SYNTH_DIR)/chains.txt
 
 # $(call scan_run,netlist,folder)
 scan_run = $(SCAN_PREPARE) --chains $(SCAN_CHAINS) --netlist $(1) --out $(2) && \
@@ -205,7 +223,7 @@ check-scan check-scan-bad: BENCH_TOP    = rlm_scan_tb
 check-scan check-scan-bad: BENCH_FILES  = $(SCAN_BENCH)
 check-scan check-scan-bad: BENCH_INC    =
 check-scan check-scan-bad: RTL_INC      =
-check-scan check-scan-bad: SIM_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+check-scan check-scan-bad: SIM_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) $(SCAN_SRAM_MODELS)
 check-scan check-scan-bad: RTL_FILES    = $(SCAN_FOLDER)/netlist.v
 
 check-scan: SCAN_FOLDER = $(SCAN_DIR)/good
@@ -223,7 +241,7 @@ check-scan-bad:
 	@$(call expect_failure,$(call scan_run,$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER)),$(SCAN_FOLDER)/judge.log,^FAIL  chain  4:)
 
 # The same run and bad input on the routed netlist
-SCAN_ROUTED = SCAN_NETLIST=$(SCAN_ROUTED_NETLIST) SCAN_CHAINS=$(SCAN_ROUTED_CHAINS) SCAN_DIR=$(CHECKS_DIR)/scan_routed
+SCAN_ROUTED = SCAN_NETLIST=$(SCAN_ROUTED_NETLIST) SCAN_CHAINS=$(SCAN_ROUTED_CHAINS) SCAN_DIR=$(CHECKS_DIR)/scan_routed$(SCAN_SYNTH_SUFFIX)
 
 .PHONY: check-scan-routed check-scan-routed-bad
 check-scan-routed:
@@ -239,12 +257,12 @@ check-scan-routed-bad:
 # The routed netlist runs as in the shift check, with every SRAM preloaded.
 # The probes follow each SRAM's write-enable pin back to the gate that scan_en
 # blocks, and the bench watches that gate's enable with scan_en taken as 0.
-SCAN_WRITE_DIR      = $(CHECKS_DIR)/scan_write
+SCAN_WRITE_DIR      = $(CHECKS_DIR)/scan_write$(SCAN_SYNTH_SUFFIX)
 SCAN_WRITE_BENCH   := tb/scan/rlm_scan_write_tb.sv
 SCAN_WRITE_ARRAY   ?= u_grid.bank[2].u_sram.u_ram
 SCAN_WRITE_CHECK    = $(PYTHON) scripts/check_scan_write.py
 SCAN_ROUTED_LIBS     = $(addprefix --lib ,$(SLOW_LIBS) $(RVT_LIBS) $(MACRO_LIBS))
-SCAN_ROUTED_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+SCAN_ROUTED_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) $(SCAN_SRAM_MODELS)
 
 # $(call scan_models,netlist,folder): cell models and chain lengths
 scan_models = { $(SCAN_PREPARE) --chains $(SCAN_ROUTED_CHAINS) --netlist $(1) --out $(2) > $(2)/prepare.log \
@@ -252,7 +270,7 @@ scan_models = { $(SCAN_PREPARE) --chains $(SCAN_ROUTED_CHAINS) --netlist $(1) --
 
 # $(call scan_write_run,netlist,folder)
 scan_write_run = $(call scan_models,$(1),$(2)) && \
-  $(SCAN_WRITE_CHECK) prepare --top $(TOP) --netlist $(1) --out $(2) $(SCAN_ROUTED_LIBS) && \
+  $(SCAN_WRITE_CHECK) prepare --top $(TOP) --banks $(GRID_BANKS) --netlist $(1) --out $(2) $(SCAN_ROUTED_LIBS) && \
   { $(call SIM_FOURSTATE,$$(cat $(2)/plusargs)) > $(2)/write.log 2>&1 || true; } && \
   $(SCAN_WRITE_CHECK) judge --arrays $(2)/arrays.txt --log $(2)/write.log
 
@@ -288,7 +306,7 @@ check-scan-write-bad:
 # Between loads scan_en drops for one clock edge. The flops compared are those
 # whose data input is another chain flop or an FFT input through buffers and
 # inverters alone, and each must capture what the netlist's cells give it.
-SCAN_CAPTURE_DIR    = $(CHECKS_DIR)/scan_capture
+SCAN_CAPTURE_DIR    = $(CHECKS_DIR)/scan_capture$(SCAN_SYNTH_SUFFIX)
 SCAN_CAPTURE_BENCH := tb/scan/rlm_scan_capture_tb.sv
 
 # $(call scan_capture_run,netlist,folder)

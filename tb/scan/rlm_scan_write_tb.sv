@@ -95,10 +95,13 @@ module rlm_scan_write_tb;
     endcase
   endfunction
 
-  function automatic logic [63:0] preload(input int array, input int address);
-    logic [63:0] word;
-    word = {mix(32'(array * 1024 + 2 * address)), mix(32'(array * 1024 + 2 * address + 1))};
-    return ARRAY_WIDTH[array] == 64 ? word : word & ((64'd1 << ARRAY_WIDTH[array]) - 1);
+  // The low 64 bits of a word are those of a 64-bit array, so the arrays of
+  // every grid take the same low halves.
+  function automatic logic [127:0] preload(input int array, input int address);
+    logic [127:0] word;
+    word = {mix(32'(array * 1024 + 512 + 2 * address)), mix(32'(array * 1024 + 512 + 2 * address + 1)),
+            mix(32'(array * 1024 + 2 * address)), mix(32'(array * 1024 + 2 * address + 1))};
+    return ARRAY_WIDTH[array] == 128 ? word : word & ((128'd1 << ARRAY_WIDTH[array]) - 1);
   endfunction
 
   // ---------------------------------------------------------------------------
