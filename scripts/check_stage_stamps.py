@@ -13,6 +13,7 @@ from pathlib import Path
 
 REMAKE = re.compile(r"Must remake target '([^']+)'")
 CHANGED = re.compile(r"^inputs of (\S+) changed")
+LEVEL = []
 
 
 def fail(message):
@@ -21,7 +22,7 @@ def fail(message):
 
 
 def run_make(project, arguments, log):
-    command = ["make", "--no-print-directory", "-C", str(project)] + arguments
+    command = ["make", "--no-print-directory", "-C", str(project)] + LEVEL + arguments
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                             env={key: value for key, value in os.environ.items()
                                  if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")})
@@ -57,7 +58,16 @@ def main():
     parser.add_argument("--change", required=True, help="flow script that gets a comment")
     parser.add_argument("--expect", required=True, help="stamps that must rerun after the change")
     parser.add_argument("--edit", default="", help="sed script applied to the copy of flow/flow.mk")
+    parser.add_argument("--level", default="", help="level that make builds in the copy")
+    parser.add_argument("--layout-folder", default="build/flow", help="the level's layout folder in the copy")
+    parser.add_argument("--synth-folder", default="build/synth", help="the level's synthesis folder in the copy")
     arguments = parser.parse_args()
+    if arguments.level:
+        LEVEL.append(f"LEVEL={arguments.level}")
+    flow_folder = arguments.layout_folder.rstrip("/")
+    for folder in (flow_folder, arguments.synth_folder):
+        if Path(folder).is_absolute() or ".." in Path(folder).parts:
+            fail(f"{folder} is not a folder inside the copy")
     goals = arguments.goals.split()
     expected = arguments.expect.split()
 
@@ -85,12 +95,11 @@ def main():
             fail(f"the edit {arguments.edit} left flow/flow.mk as it was")
 
     # scratch build holding the layout
-    build = project / "build"
-    shutil.copytree(layout, build / "flow", symlinks=True)
-    (build / "synth").mkdir(parents=True)
-    shutil.copy2(arguments.netlist, build / "synth" / Path(arguments.netlist).name)
+    shutil.copytree(layout, project / flow_folder, symlinks=True)
+    (project / arguments.synth_folder).mkdir(parents=True)
+    shutil.copy2(arguments.netlist, project / arguments.synth_folder / Path(arguments.netlist).name)
     for folder in ("logs", "reports", "views", "view_constraints", "pictures"):
-        (build / "flow" / folder).mkdir(parents=True, exist_ok=True)
+        (project / flow_folder / folder).mkdir(parents=True, exist_ok=True)
     log_dir = out / "logs"
     log_dir.mkdir()
 
@@ -99,7 +108,7 @@ def main():
     run_make(project, ["-t"] + goals, log_dir / "adopt.log")
     failed = False
 
-    stamps, files = dry_run(project, goals, "build/flow", log_dir / "settled.log")
+    stamps, files = dry_run(project, goals, flow_folder, log_dir / "settled.log")
     show("settled", stamps, files)
     if stamps or files:
         print("FAIL  stage_stamps: a second pass over the adopted layout would still rerun stages")
@@ -109,7 +118,7 @@ def main():
     for pattern in ("flow/*", "constraints/*", "tools/pnr_*.tcl"):
         for path in project.glob(pattern):
             path.touch()
-    stamps, files = dry_run(project, goals, "build/flow", log_dir / "touched.log")
+    stamps, files = dry_run(project, goals, flow_folder, log_dir / "touched.log")
     show("touched", stamps, files)
     if stamps or files:
         print(f"FAIL  stage_stamps: touching the flow scripts reruns {' '.join(stamps + files)}")
@@ -118,7 +127,7 @@ def main():
     # one script changed
     with open(project / arguments.change, "a") as script:
         script.write("# changed for the stamp check\n")
-    stamps, files = dry_run(project, goals, "build/flow", log_dir / "changed.log")
+    stamps, files = dry_run(project, goals, flow_folder, log_dir / "changed.log")
     show("changed", stamps, files)
     if sorted(stamps) != sorted(expected) or len(stamps) != len(set(stamps)):
         missing = sorted(set(expected) - set(stamps))

@@ -493,11 +493,11 @@ check-lef-pins-bad:
 # Layout stages rerun on content
 # =============================================================================
 
-# A scratch copy of the project holds a copy of a routed layout, taken as
-# built by make -t. Dry runs then must rerun nothing after every flow script
-# and constraint file is touched, and exactly the stages from the clock tree
-# on after a comment is added to the clock-tree script. The bad copy puts the
-# hold stage back on file dates.
+# A scratch copy of the project holds a copy of the level's routed layout in
+# the level's own layout folder, taken as built by make -t. Dry runs then
+# must rerun nothing after every flow script and constraint file is touched,
+# and exactly the stages from the clock tree on after a comment is added to
+# the clock-tree script. The bad copy puts the hold stage back on file dates.
 STAGE_STAMPS_DIR      = $(abspath $(CHECKS_DIR)/stage_stamps)
 STAGE_STAMPS_LAYOUT  ?= $(FLOW_DIR)
 STAGE_STAMPS_NETLIST ?= $(SYNTH_NETLIST)
@@ -510,6 +510,7 @@ STAGE_STAMPS_RERUN   := 5_1_cts 5_2_scan_order 5_3_hold 5_cts 5_cts.report 6_1_g
 # $(call stage_stamps_run,folder,sed script)
 stage_stamps_run = $(PYTHON) scripts/check_stage_stamps.py --source $(CURDIR) --layout $(STAGE_STAMPS_LAYOUT) \
   --netlist $(STAGE_STAMPS_NETLIST) --out $(1) --goals '$(STAGE_STAMPS_GOALS)' --change $(STAGE_STAMPS_CHANGE) \
+  --level $(LEVEL) --layout-folder $(LEVEL_FLOW_DIR:$(BUILD)/%=build/%) --synth-folder $(SYNTH_DIR:$(BUILD)/%=build/%) \
   --expect '$(STAGE_STAMPS_RERUN)' $(if $(2),--edit "$$(grep -v '^#' $(2))")
 
 .PHONY: check-stage-stamps check-stage-stamps-bad
