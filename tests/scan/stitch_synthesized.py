@@ -17,6 +17,7 @@ FLOP = re.compile(r"^(\s*)DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)(\s+)(\\\S+\s|[A
                   re.M | re.S)
 OUTPUT = re.compile(r"\.QN\(\s*([^()]*?)\s*\)")
 BUFFER_INPUT = re.compile(r"\.A\(\s*[^()]*?\s*\)")
+BUFFER = re.compile(r"^(\s*)BUF(x\d+_ASAP7_75t_(?:L|R|SL)\s)")
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("netlist")
@@ -60,7 +61,8 @@ pieces.append(text[start:])
 text = "".join(pieces)
 
 # Synthesis drives each scan_out bit by a buffer of a constant, which now
-# takes the chain's last flop.
+# takes the chain's last flop. Every flop passes its QN on, so a chain of
+# odd length ends in an inverter instead, to give its data back unchanged.
 for chain in range(CHAINS):
     pin = text.find(f".Y(scan_out[{chain}])")
     if pin < 0:
@@ -68,8 +70,10 @@ for chain in range(CHAINS):
     begin = text.rfind(";", 0, pin) + 1
     end = text.find(");", pin)
     instance, count = BUFFER_INPUT.subn(f".A({last[chain]})", text[begin:end], count=1)
-    if count != 1:
+    if count != 1 or not BUFFER.match(instance):
         sys.exit(f"the cell that drives scan_out[{chain}] is not a buffer")
+    if (bounds[chain + 1] - bounds[chain]) % 2:
+        instance = BUFFER.sub(r"\1INV\2", instance, count=1)
     text = text[:begin] + instance + text[end:]
 
 with open(args.out_netlist, "w") as stream:
