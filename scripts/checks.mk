@@ -26,8 +26,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  the check passe
   echo "PASS  the check refused the bad input"
 
 # Checks of the sources, the synthesized netlist and the flow's own rules
-# are made once. Checks of a layout are made for each level (make
-# LEVEL=redhead_rlm_ns checks-level).
+# are made once for each design: with redhead_rlm for design.json, which
+# redhead_rlm_ns shares, and with redhead_rlm_wide for its own design (make
+# LEVEL=redhead_rlm_wide checks-source). Checks of a layout are made for each
+# level (make LEVEL=redhead_rlm_ns checks-level).
 SOURCE_CHECKS := check-latency check-depth check-xcheck check-stage-stamps
 LEVEL_CHECKS  := check-vt-share check-clocks check-scan check-scan-routed check-scan-write check-scan-capture \
   check-targets check-lef-pins $(if $(filter $(TOP),$(LEVEL)),check-def-digest,check-ir-edges)
@@ -191,8 +193,8 @@ SCAN_SYNTH_DIR      = $(CHECKS_DIR)/scan_synth
 
 # A level without a layout can run the checks of the routed netlist on its
 # synthesized netlist, with scan twins stitched in netlist order (make
-# scan-synth-stitched, then the check with SCAN_FROM_SYNTH=1).
-# Their results then go to folders with the suffix _synth.
+# scan-synth-stitched, then the check with SCAN_FROM_SYNTH=1). Their results
+# then go to folders with the suffix _synth.
 SCAN_SYNTH_SUFFIX   = $(if $(SCAN_FROM_SYNTH),_synth)
 ifneq ($(SCAN_FROM_SYNTH),)
 SCAN_ROUTED_NETLIST ?= $(SCAN_SYNTH_DIR)/netlist.v
