@@ -10,6 +10,11 @@ CHECKS_DIR  ?= $(LEVEL_BUILD)/checks
 CHECK_LIBS   = $(SLOW_LIBS) $(MACRO_LIBS)
 CHECK_CASES := tests/cases
 
+# Grid banks of the level, bank b holding read-data slots b * GRID_SLOTS_PER_BANK
+# on. The released levels have eight banks of one slot.
+GRID_BANKS          ?= 8
+GRID_SLOTS_PER_BANK ?= 1
+
 # $(call check_tree,folder): a copy of rtl/ and tb/ in which a bad input is
 # made, with the test cases linked beside it.
 check_tree = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && ln -s $(CURDIR)/tests $(1)/tests
@@ -21,8 +26,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  the check passe
   echo "PASS  the check refused the bad input"
 
 # Checks of the sources, the synthesized netlist and the flow's own rules
-# are made once. Checks of a layout are made for each level (make
-# LEVEL=redhead_rlm_ns checks-level).
+# are made once for each design: with redhead_rlm for design.json, which
+# redhead_rlm_ns shares, and with redhead_rlm_wide for its own design (make
+# LEVEL=redhead_rlm_wide checks-source). Checks of a layout are made for each
+# level (make LEVEL=redhead_rlm_ns checks-level).
 SOURCE_CHECKS := check-latency check-depth check-xcheck check-stage-stamps
 LEVEL_CHECKS  := check-vt-share check-clocks check-scan check-scan-routed check-scan-write check-scan-capture \
   check-targets check-lef-pins $(if $(filter $(TOP),$(LEVEL)),check-def-digest,check-ir-edges)
@@ -47,9 +54,10 @@ checks-level-bad: $(addsuffix -bad,$(LEVEL_CHECKS))
 # paths must be absolute.
 LATENCY_DIR     = $(abspath $(CHECKS_DIR)/latency)
 LATENCY_MONITOR := tb/monitor/rlm_latency_monitor.sv
+LATENCY_GRID     = +define+RLM_GRID_BANKS=$(GRID_BANKS) +define+RLM_GRID_SLOTS_PER_BANK=$(GRID_SLOTS_PER_BANK)
 
 # $(call latency_run,log,plusargs)
-latency_run = $(call SIM_FOURSTATE,+test=workload $(2)) > $(1) 2>&1 || true; \
+latency_run = $(call SIM_FOURSTATE,$(LATENCY_GRID) +test=workload $(2)) > $(1) 2>&1 || true; \
   grep -E '^(NOTE  (write )?latency|ERROR (write )?latency|FIGURE (bank_to_lane|write_latency_d)_cycles|(WRITE )?LATENCY PASS|BENCH )' \
     $(1) | head -n 30; \
   grep -q '^FIGURE bank_to_lane_cycles 4$$' $(1) && grep -q '^LATENCY PASS' $(1) && ! grep -q '^BENCH FAIL latency' $(1) \
@@ -66,14 +74,24 @@ check-latency:
 	@mkdir -p $(LATENCY_DIR)
 	@$(call latency_run,$(LATENCY_DIR)/workload.log)
 
-# A grid with one more register before the lanes, and a run whose measured D
-# is one cycle late
+# A bad copy of the level's grid, and a run whose measured D is one cycle
+# late. The grid of eight banks gets one more register before the lanes. The
+# wide grid gets one more register ahead of bank 1's address, so that only
+# bank 1's lanes (2, 3, 6 and 7) load too soon after it.
+LATENCY_GRID_RTL := $(filter %/rlm_grid.sv,$(RTL_FILES))
+LATENCY_BAD_SED  := $(CHECK_CASES)/bad_latency/$(patsubst rtl/%.sv,%.sed,$(LATENCY_GRID_RTL))
+ifeq ($(GRID_SLOTS_PER_BANK),1)
+LATENCY_BAD_REFUSAL := ^FIGURE bank_to_lane_cycles [0-35-9]$$
+else
+LATENCY_BAD_REFUSAL := ^ERROR latency .*: lane [2367] input register loaded [0-35-9] cycles after
+endif
+
 check-latency-bad: BENCH_FILES += $(LATENCY_MONITOR)
 check-latency-bad:
 	@$(call check_tree,$(LATENCY_DIR)/bad)
-	@sed -i -f $(CHECK_CASES)/bad_latency/rlm_grid.sed $(LATENCY_DIR)/bad/rtl/rlm_grid.sv
-	@if cmp -s rtl/rlm_grid.sv $(LATENCY_DIR)/bad/rtl/rlm_grid.sv; then echo "FAIL  the bad grid was not made"; exit 1; fi
-	@$(call expect_failure,( cd $(LATENCY_DIR)/bad && $(call latency_run,$(LATENCY_DIR)/bad/workload.log) ),$(LATENCY_DIR)/bad.log,^FIGURE bank_to_lane_cycles [0-35-9]$$)
+	@sed -i -f $(LATENCY_BAD_SED) $(LATENCY_DIR)/bad/$(LATENCY_GRID_RTL)
+	@if cmp -s $(LATENCY_GRID_RTL) $(LATENCY_DIR)/bad/$(LATENCY_GRID_RTL); then echo "FAIL  the bad grid was not made"; exit 1; fi
+	@$(call expect_failure,( cd $(LATENCY_DIR)/bad && $(call latency_run,$(LATENCY_DIR)/bad/workload.log) ),$(LATENCY_DIR)/bad.log,$(LATENCY_BAD_REFUSAL))
 	@$(call expect_failure,( $(call latency_run,$(LATENCY_DIR)/late_write.log,+write_latency_skew=1) ),$(LATENCY_DIR)/late_write.judge.log,^FIGURE write_latency_d_cycles 10$$)
 	@grep -E '^(FAIL  estimator write latency D|ERROR write latency)' $(LATENCY_DIR)/late_write.judge.log | head -n 2
 
@@ -82,17 +100,22 @@ check-latency-bad:
 # =============================================================================
 DEPTH_DIR     = $(CHECKS_DIR)/depth
 DEPTH_NETLIST ?= $(SYNTH_NETLIST)
-DEPTH_CHECK    = $(PYTHON) scripts/check_depth.py --top $(TOP) $(addprefix --lib ,$(CHECK_LIBS))
+DEPTH_CHECK    = $(PYTHON) scripts/check_depth.py --top $(TOP) --banks $(GRID_BANKS) \
+  --slots-per-bank $(GRID_SLOTS_PER_BANK) $(addprefix --lib ,$(CHECK_LIBS))
 
 .PHONY: check-depth check-depth-bad
 check-depth:
 	@mkdir -p $(DEPTH_DIR)
 	$(DEPTH_CHECK) $(DEPTH_NETLIST)
 
+# Lane 5 past its transport register, and lane 5 on the data of lane 3, which
+# keeps four stages but comes from banks whose slots do not feed lane 5
 check-depth-bad:
 	@mkdir -p $(DEPTH_DIR)
 	$(PYTHON) $(CHECK_CASES)/bad_depth/bypass_transport.py $(DEPTH_NETLIST) $(DEPTH_DIR)/bad.v
 	@$(call expect_failure,$(DEPTH_CHECK) $(DEPTH_DIR)/bad.v,$(DEPTH_DIR)/bad.log,^FAIL  bank [0-9] to lane 5: \[3\] stages)
+	$(PYTHON) $(CHECK_CASES)/bad_depth/cross_lanes.py $(DEPTH_NETLIST) $(DEPTH_DIR)/crossed.v
+	@$(call expect_failure,$(DEPTH_CHECK) $(DEPTH_DIR)/crossed.v,$(DEPTH_DIR)/crossed.log,^FAIL  bank [0-9] reaches lane 5, which none)
 
 # =============================================================================
 # Threshold flavours
@@ -166,6 +189,18 @@ check-clocks-bad:
 # takes the chain list of the stitch, and the routed netlist and every check
 # on it the list of the chains as reordered after the clock tree.
 SCAN_DIR            = $(CHECKS_DIR)/scan
+SCAN_SYNTH_DIR      = $(CHECKS_DIR)/scan_synth
+
+# A level without a layout can run the checks of the routed netlist on its
+# synthesized netlist, with scan twins stitched in netlist order (make
+# scan-synth-stitched, then the check with SCAN_FROM_SYNTH=1). Their results
+# then go to folders with the suffix _synth.
+SCAN_SYNTH_SUFFIX   = $(if $(SCAN_FROM_SYNTH),_synth)
+ifneq ($(SCAN_FROM_SYNTH),)
+SCAN_ROUTED_NETLIST ?= $(SCAN_SYNTH_DIR)/netlist.v
+SCAN_ROUTED_CHAINS  ?= $(SCAN_SYNTH_DIR)/chains.txt
+endif
+
 SCAN_NETLIST       ?= $(PLACED_NETLIST)
 SCAN_CHAINS        ?= $(PLACED_CHAINS)
 SCAN_ROUTED_NETLIST ?= $(FLOW_DIR)/6_final.v
@@ -173,6 +208,12 @@ SCAN_ROUTED_CHAINS  ?= $(ORDERED_CHAINS)
 SCAN_KIT      = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_BENCH   := tb/scan/rlm_scan_tb.sv
 SCAN_PREPARE  = $(PYTHON) scripts/check_scan.py prepare $(addprefix --lib ,$(SLOW_LIBS))
+SCAN_SRAM_MODELS := tb/models/$(GRID_MACRO).v tb/models/fakeram7_256x32.v
+
+.PHONY: scan-synth-stitched
+scan-synth-stitched: $(SYNTH_NETLIST)
+	@mkdir -p $(SCAN_SYNTH_DIR)
+	$(PYTHON) tests/scan/stitch_synthesized.py $(SYNTH_NETLIST) $(SCAN_SYNTH_DIR)/netlist.v $(SCAN_SYNTH_DIR)/chains.txt
 
 # $(call scan_run,netlist,folder)
 scan_run = $(SCAN_PREPARE) --chains $(SCAN_CHAINS) --netlist $(1) --out $(2) && \
@@ -184,7 +225,7 @@ check-scan check-scan-bad: BENCH_TOP    = rlm_scan_tb
 check-scan check-scan-bad: BENCH_FILES  = $(SCAN_BENCH)
 check-scan check-scan-bad: BENCH_INC    =
 check-scan check-scan-bad: RTL_INC      =
-check-scan check-scan-bad: SIM_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+check-scan check-scan-bad: SIM_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) $(SCAN_SRAM_MODELS)
 check-scan check-scan-bad: RTL_FILES    = $(SCAN_FOLDER)/netlist.v
 
 check-scan: SCAN_FOLDER = $(SCAN_DIR)/good
@@ -202,7 +243,7 @@ check-scan-bad:
 	@$(call expect_failure,$(call scan_run,$(SCAN_FOLDER)/netlist.v,$(SCAN_FOLDER)),$(SCAN_FOLDER)/judge.log,^FAIL  chain  4:)
 
 # The same run and bad input on the routed netlist
-SCAN_ROUTED = SCAN_NETLIST=$(SCAN_ROUTED_NETLIST) SCAN_CHAINS=$(SCAN_ROUTED_CHAINS) SCAN_DIR=$(CHECKS_DIR)/scan_routed
+SCAN_ROUTED = SCAN_NETLIST=$(SCAN_ROUTED_NETLIST) SCAN_CHAINS=$(SCAN_ROUTED_CHAINS) SCAN_DIR=$(CHECKS_DIR)/scan_routed$(SCAN_SYNTH_SUFFIX)
 
 .PHONY: check-scan-routed check-scan-routed-bad
 check-scan-routed:
@@ -218,12 +259,12 @@ check-scan-routed-bad:
 # The routed netlist runs as in the shift check, with every SRAM preloaded.
 # The probes follow each SRAM's write-enable pin back to the gate that scan_en
 # blocks, and the bench watches that gate's enable with scan_en taken as 0.
-SCAN_WRITE_DIR      = $(CHECKS_DIR)/scan_write
+SCAN_WRITE_DIR      = $(CHECKS_DIR)/scan_write$(SCAN_SYNTH_SUFFIX)
 SCAN_WRITE_BENCH   := tb/scan/rlm_scan_write_tb.sv
 SCAN_WRITE_ARRAY   ?= u_grid.bank[2].u_sram.u_ram
 SCAN_WRITE_CHECK    = $(PYTHON) scripts/check_scan_write.py
 SCAN_ROUTED_LIBS     = $(addprefix --lib ,$(SLOW_LIBS) $(RVT_LIBS) $(MACRO_LIBS))
-SCAN_ROUTED_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+SCAN_ROUTED_MODELS   = $(SCAN_FOLDER)/cells.v $(SCAN_KIT) $(SCAN_SRAM_MODELS)
 
 # $(call scan_models,netlist,folder): cell models and chain lengths
 scan_models = { $(SCAN_PREPARE) --chains $(SCAN_ROUTED_CHAINS) --netlist $(1) --out $(2) > $(2)/prepare.log \
@@ -231,7 +272,7 @@ scan_models = { $(SCAN_PREPARE) --chains $(SCAN_ROUTED_CHAINS) --netlist $(1) --
 
 # $(call scan_write_run,netlist,folder)
 scan_write_run = $(call scan_models,$(1),$(2)) && \
-  $(SCAN_WRITE_CHECK) prepare --top $(TOP) --netlist $(1) --out $(2) $(SCAN_ROUTED_LIBS) && \
+  $(SCAN_WRITE_CHECK) prepare --top $(TOP) --banks $(GRID_BANKS) --netlist $(1) --out $(2) $(SCAN_ROUTED_LIBS) && \
   { $(call SIM_FOURSTATE,$$(cat $(2)/plusargs)) > $(2)/write.log 2>&1 || true; } && \
   $(SCAN_WRITE_CHECK) judge --arrays $(2)/arrays.txt --log $(2)/write.log
 
@@ -267,7 +308,7 @@ check-scan-write-bad:
 # Between loads scan_en drops for one clock edge. The flops compared are those
 # whose data input is another chain flop or an FFT input through buffers and
 # inverters alone, and each must capture what the netlist's cells give it.
-SCAN_CAPTURE_DIR    = $(CHECKS_DIR)/scan_capture
+SCAN_CAPTURE_DIR    = $(CHECKS_DIR)/scan_capture$(SCAN_SYNTH_SUFFIX)
 SCAN_CAPTURE_BENCH := tb/scan/rlm_scan_capture_tb.sv
 
 # $(call scan_capture_run,netlist,folder)
@@ -454,11 +495,11 @@ check-lef-pins-bad:
 # Layout stages rerun on content
 # =============================================================================
 
-# A scratch copy of the project holds a copy of a routed layout, taken as
-# built by make -t. Dry runs then must rerun nothing after every flow script
-# and constraint file is touched, and exactly the stages from the clock tree
-# on after a comment is added to the clock-tree script. The bad copy puts the
-# hold stage back on file dates.
+# A scratch copy of the project holds a copy of the level's routed layout in
+# the level's own layout folder, taken as built by make -t. Dry runs then
+# must rerun nothing after every flow script and constraint file is touched,
+# and exactly the stages from the clock tree on after a comment is added to
+# the clock-tree script. The bad copy puts the hold stage back on file dates.
 STAGE_STAMPS_DIR      = $(abspath $(CHECKS_DIR)/stage_stamps)
 STAGE_STAMPS_LAYOUT  ?= $(FLOW_DIR)
 STAGE_STAMPS_NETLIST ?= $(SYNTH_NETLIST)
@@ -471,6 +512,7 @@ STAGE_STAMPS_RERUN   := 5_1_cts 5_2_scan_order 5_3_hold 5_cts 5_cts.report 6_1_g
 # $(call stage_stamps_run,folder,sed script)
 stage_stamps_run = $(PYTHON) scripts/check_stage_stamps.py --source $(CURDIR) --layout $(STAGE_STAMPS_LAYOUT) \
   --netlist $(STAGE_STAMPS_NETLIST) --out $(1) --goals '$(STAGE_STAMPS_GOALS)' --change $(STAGE_STAMPS_CHANGE) \
+  --level $(LEVEL) --layout-folder $(LEVEL_FLOW_DIR:$(BUILD)/%=build/%) --synth-folder $(SYNTH_DIR:$(BUILD)/%=build/%) \
   --expect '$(STAGE_STAMPS_RERUN)' $(if $(2),--edit "$$(grep -v '^#' $(2))")
 
 .PHONY: check-stage-stamps check-stage-stamps-bad
