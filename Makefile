@@ -253,7 +253,7 @@ synth: $(SYNTH_NETLIST)
 FLOW_DIR       ?= $(LEVEL_FLOW_DIR)
 PLACED_DEF     ?= $(FLOW_DIR)/4_place.def
 PLACED_NETLIST ?= $(FLOW_DIR)/4_place.v
-FLOW_SETTINGS  ?= $(wildcard flow/*.mk flow/*.tcl) $(LEVEL_SETTINGS)
+FLOW_SETTINGS  ?= $(LEVEL_SETTINGS) $(wildcard flow/*.mk flow/*.tcl)
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
@@ -510,12 +510,15 @@ check-floorplan: $(PLACED_DEF) $(PLACED_CHAINS) $(SYNTH_NETLIST)
 # The check must refuse a layout that breaks its rules: here the placed DEF
 # with the BLER table turned upside down, again with every spare cell moved
 # to the south-west corner of the core, again with one pin off the level's
-# pin plan, and the placed DEF as it stands judged by the other level's
+# pin plan, again with the first grid bank half an M4 pitch (24 nm) north of
+# its place, and the placed DEF as it stands judged by the other level's
 # settings.
 FLOORPLAN_BAD_DIR = $(SIGNOFF_DIR)/floorplan_bad/$(LEVEL)
 BAD_DEF           = $(FLOORPLAN_BAD_DIR)/placed.def
 BAD_SPARES_DEF    = $(FLOORPLAN_BAD_DIR)/spares_corner.def
 BAD_PIN_DEF       = $(FLOORPLAN_BAD_DIR)/pin_moved.def
+BAD_BANK_DEF      = $(FLOORPLAN_BAD_DIR)/bank_half_pitch.def
+BAD_BANK_SHIFT   := 24
 BAD_LEVEL_LOG     = $(FLOORPLAN_BAD_DIR)/other_level.log
 
 # An APB pin in the east half of the north edge (west_east), or bit 3 of the
@@ -530,9 +533,12 @@ BAD_PIN_SHIFT := 150000 0
 BAD_PIN_FAULT := apb_pwrite in the east half of the north edge
 endif
 
-OTHER_LEVEL     := $(if $(filter $(TOP),$(LEVEL)),$(TOP)_ns,$(TOP))
+# The wide level has the outline of redhead_rlm, so the settings of that
+# level refuse its banks and not its outline.
+OTHER_LEVEL       := $(if $(filter $(TOP),$(LEVEL)),$(TOP)_ns,$(TOP))
+OTHER_LEVEL_FAULT := $(if $(filter $(TOP)_wide,$(LEVEL)),macro_count,outline)
 FLOORPLAN_OTHER  = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --netlist $(SYNTH_NETLIST) \
-  $(addprefix --settings ,$(filter-out $(LEVEL_SETTINGS),$(FLOW_SETTINGS)) flow/levels/$(OTHER_LEVEL).mk)
+  $(addprefix --settings ,flow/levels/$(OTHER_LEVEL).mk $(filter-out $(LEVEL_SETTINGS),$(FLOW_SETTINGS)))
 
 check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 	@mkdir -p $(FLOORPLAN_BAD_DIR)
@@ -558,10 +564,20 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 	  echo "the floorplan check passed a bad layout"; exit 1; \
 	fi
 	@grep -E '^FAIL  pin_sides .*$(BAD_PIN_FAULT)' $(BAD_PIN_DEF).log | sed 's/^FAIL  /refused as it must be: /'
+	awk -v master='$(GRID_MACRO)' -v dy=$(BAD_BANK_SHIFT) '!moved && $$1 == "-" && $$3 == master { \
+	  for (i = 4; i < NF; i++) if ($$i == "FIXED" || $$i == "PLACED") {$$(i + 3) += dy; moved = 1; break} } {print}' \
+	  $(PLACED_DEF) > $(BAD_BANK_DEF)
+	@if cmp -s $(PLACED_DEF) $(BAD_BANK_DEF); then echo "no $(GRID_MACRO) bank was found in $(PLACED_DEF)"; exit 1; fi
+	@cp $(basename $(PLACED_DEF)).spares.txt $(basename $(BAD_BANK_DEF)).spares.txt
+	@if $(FLOORPLAN_CHECK) $(BAD_BANK_DEF) > $(BAD_BANK_DEF).log 2>&1; then \
+	  echo "the floorplan check passed a bad layout"; exit 1; \
+	fi
+	@grep '^FAIL  macro_pin_tracks' $(BAD_BANK_DEF).log | sed 's/^FAIL  /refused as it must be: /'
 	@if $(FLOORPLAN_OTHER) $(PLACED_DEF) > $(BAD_LEVEL_LOG) 2>&1; then \
 	  echo "the floorplan check passed $(PLACED_DEF) against the settings of $(OTHER_LEVEL)"; exit 1; \
 	fi
-	@grep -q '^FAIL  outline' $(BAD_LEVEL_LOG) || { cat $(BAD_LEVEL_LOG); echo "the outline was not refused"; exit 1; }
+	@grep -q '^FAIL  $(OTHER_LEVEL_FAULT)' $(BAD_LEVEL_LOG) || \
+	  { cat $(BAD_LEVEL_LOG); echo "$(OTHER_LEVEL_FAULT) was not refused"; exit 1; }
 	@grep '^FAIL  ' $(BAD_LEVEL_LOG) | sed 's/^FAIL  /refused as it must be ($(OTHER_LEVEL) settings): /'
 
 # The scan rules hold again on the layout after the clock trees and on the

@@ -5,7 +5,11 @@
 """Hold a placed DEF of redhead_rlm to the floorplan, scan and spare targets.
 
 The plan that the level's settings name (FLOW_PLAN) gives the outline, the
-pin edges, the macro places and the edges that the supply straps reach. With
+pin edges, the macro places and the edges that the supply straps reach. The
+settings also name the grid macro (GRID_MACRO), from which the bank count
+follows, and the orientation of the banks either side of each channel
+(FLOW_BANK_ORIENT). Every signal pin of a macro must stand on an M4 track
+of the DEF in the orientation that the macro is placed in. With
 --only scan the scan rules alone are judged, which also hold for the DEF of
 every later stage.
 
@@ -32,9 +36,9 @@ UTILIZATION_TOLERANCE = 0.01
 MACRO_EDGE_GAP = 14.0
 CHANNEL_WIDTH = 20.0
 FLUSH = 0.3
-BANK_MASTER = "fakeram_256x64"
 TABLE_MASTER = "fakeram7_256x32"
-BANKS = 8
+# The grid holds 2,048 words of 64 bits whatever the bank macro.
+GRID_BITS = 2048 * 64
 SIGNAL_TOP_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 # Straps that keep the inset stop at the core, 2.16 um inside the die, or a
@@ -58,6 +62,16 @@ TIE_REACH = 10.0
 ROW_HEIGHT = 0.27
 
 LAYER_LEVEL = {f"M{level}": level for level in range(1, 10)}
+
+# Bank orientations west and east of each channel (FLOW_BANK_ORIENT)
+BANK_ORIENTS = {"upright": ("MY", "R0"), "flipped": ("R180", "MX")}
+ORIENT_NAME = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
+               "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+DEF_ORIENT = {name: orient for orient, name in ORIENT_NAME.items()}
+# Pins of a macro in R0 or MX face west, in MY or R180 east.
+FACING_EAST = {"FN", "S"}
+FACING_WEST = {"N", "FS"}
+PIN_LAYER = "M4"
 
 # -----------------------------------------------------------------------------
 # Plans
@@ -123,18 +137,20 @@ def unescape(name):
 
 
 def read_lef(paths):
-    """Size, class and pin directions of every LEF macro."""
+    """Size, class, properties and pins of every LEF macro, with the pin
+    shapes of block macros."""
     masters = {}
     for path in paths:
         master = None
         pin = None
+        layer = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    master = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                    master = {"size": (0.0, 0.0), "class": "", "pins": {}, "properties": {}}
                     masters[words[1]] = master
                 elif master is None:
                     continue
@@ -142,13 +158,21 @@ def read_lef(paths):
                     master["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and pin is None:
                     master["class"] = words[1]
+                elif words[0] == "PROPERTY" and pin is None and len(words) >= 3:
+                    master["properties"][words[1]] = words[2]
                 elif words[0] == "PIN":
                     pin = words[1]
-                    master["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                    layer = None
+                    master["pins"][pin] = {"direction": "", "use": "SIGNAL", "shapes": []}
                 elif words[0] == "DIRECTION" and pin:
                     master["pins"][pin]["direction"] = words[1]
                 elif words[0] == "USE" and pin:
                     master["pins"][pin]["use"] = words[1]
+                elif words[0] == "LAYER" and pin:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin and master["class"] == "BLOCK":
+                    rect = tuple(float(word) for word in words[1:5])
+                    master["pins"][pin]["shapes"].append((layer, rect))
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return masters
@@ -175,6 +199,15 @@ def read_def(path):
         site, x, y, _, count_x, count_y, step_x, step_y = match.groups()
         rows.append((float(x) / scale, float(y) / scale, int(count_x), int(count_y), float(step_x) / scale))
     design["rows"] = rows
+
+    tracks = []
+    for match in re.finditer(r"^\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)([^;]*);", text, re.M):
+        axis, start, count, step, rest = match.groups()
+        layers = re.search(r"LAYER\s+(.*)$", rest.strip())
+        tracks.append({"axis": axis, "start": int(start), "count": int(count), "step": int(step),
+                       "layers": layers.group(1).split() if layers else []})
+    design["tracks"] = tracks
+    design["scale"] = scale
 
     components = {}
     for words in def_statements(text, "COMPONENTS"):
@@ -268,15 +301,21 @@ def read_netlist_masters(path):
 
 
 def read_settings(paths):
-    """Assignments of make-style and Tcl settings files, and their text."""
+    """Assignments of make-style and Tcl settings files, and their text.
+
+    The files are read in the order that make includes them, so a '?='
+    assignment holds only where no earlier file set the name."""
     values = {}
     text = ""
     for path in paths:
         with open(path) as handle:
             body = handle.read()
         text += body
-        for match in re.finditer(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?+]?=\s*(.*?)\s*$", body, re.M):
-            values[match.group(1)] = match.group(2)
+        for match in re.finditer(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*([:?+]?)=\s*(.*?)\s*$", body, re.M):
+            name, kind, value = match.groups()
+            if kind == "?" and name in values:
+                continue
+            values[name] = value
         for match in re.finditer(r"^\s*set\s+([a-z_][a-z0-9_]*)\s+([-0-9.]+)\s*$", body, re.M):
             values[match.group(1)] = match.group(2)
     return values, text
@@ -350,19 +389,34 @@ def check_outline(design, masters, synthesized, plan, verdicts):
     return core
 
 
-def check_macros(design, masters, core, halo, plan, verdicts):
+def check_macros(design, masters, core, halo, plan, grid, verdicts):
     macros = {name: component for name, component in design["components"].items()
               if masters.get(component["master"], {}).get("class") == "BLOCK"}
-    banks = [name for name, macro in macros.items() if macro["master"] == BANK_MASTER]
+    banks = [name for name, macro in macros.items() if macro["master"] == grid["master"]]
     tables = [name for name, macro in macros.items() if macro["master"] == TABLE_MASTER]
-    verdicts.judge("macro_count", len(banks) == BANKS and len(tables) == 1,
-                   f"{len(banks)} grid banks and {len(tables)} BLER table (target {BANKS} and 1)")
+    others = sorted({macro["master"] for name, macro in macros.items() if name not in banks and name not in tables})
+    verdicts.judge("macro_count", len(banks) == grid["banks"] and len(tables) == 1 and not others,
+                   f"{len(banks)} grid banks and {len(tables)} BLER table (target {grid['banks']} and 1)"
+                   + (f"; {len(macros) - len(banks) - len(tables)} other macros ({' '.join(others)}), "
+                      f"the grid macro is {grid['master']}" if others else ""))
 
-    wrong = [f"{name} {macro['orientation']}" for name, macro in macros.items() if macro["orientation"] not in ("N", "FN")]
+    # Banks west of a channel face east into it, those east of it face west.
+    west, east = (DEF_ORIENT[name] for name in grid["orients"])
+    wanted = {name: "N" for name in tables}
+    columns = sorted({round(macros[name]["place"][0], 3) for name in banks if macros[name]["place"]})
+    for name in banks:
+        if macros[name]["place"]:
+            wanted[name] = east if columns.index(round(macros[name]["place"][0], 3)) % 2 else west
+    wrong = [f"{name} {ORIENT_NAME.get(macro['orientation'], macro['orientation'])}"
+             + (f" (not {ORIENT_NAME[wanted[name]]})" if name in wanted
+                else " (unplaced)" if name in banks else f" ({macro['master']}, no macro of the level)")
+             for name, macro in macros.items() if macro["orientation"] != wanted.get(name)]
     loose = [name for name, macro in macros.items() if macro["status"] not in ("FIXED", "FIRM")]
+    allowed = list(dict.fromkeys(ORIENT_NAME[orient] for orient in ("N", east, west)))
+    allowed = " or ".join([", ".join(allowed[:-1]), allowed[-1]])
     verdicts.judge("macro_orientation", not wrong and not loose,
-                   "every macro R0 or MY and fixed" if not wrong and not loose
-                   else f"wrong orientation: {' '.join(wrong) or 'none'}; not fixed: {' '.join(loose) or 'none'}")
+                   f"every macro {allowed} and fixed" if not wrong and not loose
+                   else f"wrong orientation: {' '.join(wrong[:8]) or 'none'}; not fixed: {' '.join(loose) or 'none'}")
 
     boxes = {name: box_of(macro, masters) for name, macro in macros.items()}
     edge_faults = []
@@ -378,8 +432,8 @@ def check_macros(design, masters, core, halo, plan, verdicts):
                    f"every macro flush with the core edge or {MACRO_EDGE_GAP:.0f} um from it" if not edge_faults
                    else "; ".join(edge_faults))
 
-    # Pins of a bank in R0 face west, in MY east; a facing neighbour must leave
-    # the channel for its registers and hold buffers.
+    # A facing neighbour must leave the channel for its registers and hold
+    # buffers.
     spacing_faults = []
     names = sorted(boxes)
     for index, first in enumerate(names):
@@ -392,7 +446,7 @@ def check_macros(design, masters, core, halo, plan, verdicts):
                 continue
             left, right = (first, second) if a[0] < b[0] else (second, first)
             gap = boxes[right][0] - boxes[left][2]
-            facing = macros[left]["orientation"] == "FN" or macros[right]["orientation"] == "N"
+            facing = macros[left]["orientation"] in FACING_EAST or macros[right]["orientation"] in FACING_WEST
             if facing and gap < CHANNEL_WIDTH - FLUSH:
                 spacing_faults.append(f"{left} and {right} {gap:.2f} um apart across pins")
     verdicts.judge("macro_channels", not spacing_faults,
@@ -453,9 +507,60 @@ def bank_block_faults(boxes, core, plan):
     return faults
 
 
-def bank_block_of(design, masters):
+def check_pin_tracks(design, masters, verdicts):
+    """Every signal pin of every macro lies on a horizontal M4 track of the
+    DEF, with the macro in its placed orientation."""
+    scale = design["scale"]
+    tracks = [track for track in design["tracks"] if track["axis"] == "Y" and PIN_LAYER in track["layers"]]
+    if not tracks:
+        verdicts.judge("macro_pin_tracks", False, f"the DEF has no horizontal {PIN_LAYER} tracks (TRACKS Y ... LAYER {PIN_LAYER})")
+        return
+
+    def distance(y):
+        """Distance to the nearest track in DEF units, or None on a track."""
+        nearest = []
+        for track in tracks:
+            index = min(max(round((y - track["start"]) / track["step"]), 0), track["count"] - 1)
+            nearest.append(abs(y - track["start"] - index * track["step"]))
+        return min(nearest) or None
+
+    faults, counted, macros = [], 0, 0
+    for name, component in sorted(design["components"].items()):
+        master = masters.get(component["master"])
+        if master is None or master["class"] != "BLOCK":
+            continue
+        macros += 1
+        if component["place"] is None or component["orientation"] not in FACING_EAST | FACING_WEST:
+            faults.append(f"{name} {component['orientation'] or 'unplaced'} not judged")
+            continue
+        y = round(component["place"][1] * scale)
+        height = round(master["size"][1] * scale)
+        flipped = component["orientation"] in ("S", "FS")
+        for pin, info in sorted(master["pins"].items()):
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            for layer, rect in info["shapes"]:
+                counted += 1
+                centre = round((rect[1] + rect[3]) / 2 * scale)
+                place = y + (height - centre if flipped else centre)
+                if layer != PIN_LAYER:
+                    faults.append(f"{name}/{pin} on {layer}")
+                    continue
+                off = distance(place)
+                if off:
+                    faults.append(f"{name}/{pin} at y {place / scale:.3f} um, {off / scale:.3f} um off")
+    step = tracks[0]["step"] / scale
+    offset = (tracks[0]["start"] % tracks[0]["step"]) / scale
+    verdicts.judge("macro_pin_tracks", counted > 0 and not faults,
+                   f"{counted} signal pin shapes of {macros} macros on {PIN_LAYER} tracks "
+                   f"(pitch {step:.3f} um, offset {offset:.3f} um)" if counted and not faults
+                   else f"{len(faults)} of {counted} signal pin shapes of {macros} macros off the {PIN_LAYER} tracks: "
+                   + "; ".join(faults[:4]))
+
+
+def bank_block_of(design, masters, bank_master):
     boxes = [box_of(component, masters) for component in design["components"].values()
-             if component["master"] == BANK_MASTER and component["place"] is not None and BANK_MASTER in masters]
+             if component["master"] == bank_master and component["place"] is not None and bank_master in masters]
     if not boxes:
         return None
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
@@ -468,7 +573,7 @@ def pin_side(place, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(design, masters, plan, verdicts):
+def check_pins(design, masters, plan, bank_master, verdicts):
     die = design["die"]
     fft_in_edge, fft_out_edge = plan["fft_edges"]
     control = plan["control_edge"]
@@ -485,7 +590,7 @@ def check_pins(design, masters, plan, verdicts):
 
     # FFT band, or the bank block's span
     fft_along = EDGES[fft_in_edge]["along"]
-    block = bank_block_of(design, masters)
+    block = bank_block_of(design, masters, bank_master)
     if plan["fft_band"]:
         band = (die[fft_along] + plan["fft_band"][0], die[fft_along] + plan["fft_band"][1])
         band_name = "the FFT band"
@@ -1044,7 +1149,8 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
-    parser.add_argument("--settings", action="append", default=[], help="a settings file of the flow")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="a settings file of the flow, in the order that make includes them")
     parser.add_argument("--spares", help="the spare list, if not the one beside the DEF")
     parser.add_argument("--used", help="the spares that a metal-only change wired")
     parser.add_argument("--chains", help="a chain list to hold to the traced chains")
@@ -1059,14 +1165,25 @@ def main():
             print(f"FAIL  spare_ties              {error}")
             sys.exit(1)
 
-    lef_files = [os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef")]
-    lef_files += sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lef_files += [os.path.join(arguments.platform, "lef", f"{name}.lef") for name in (BANK_MASTER, TABLE_MASTER)]
-    masters = read_lef(lef_files)
     design = read_def(arguments.def_file)
     synthesized = read_netlist_masters(arguments.netlist)
     settings, text = read_settings(arguments.settings)
     verdicts = Verdicts()
+
+    # The level's grid macro, and the LEF of every other macro of the DEF
+    # that the kit holds, so that a bank of the wrong master is named.
+    lef_folder = os.path.join(arguments.platform, "lef")
+    grid_master = settings.get("GRID_MACRO")
+    lef_files = [os.path.join(lef_folder, "asap7_tech_1x_201209.lef")]
+    lef_files += sorted(glob.glob(os.path.join(lef_folder, "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lef_files += [os.path.join(lef_folder, f"{name}.lef") for name in (grid_master, TABLE_MASTER) if name]
+    lef_files += sorted({os.path.join(lef_folder, f"{component['master']}.lef") for component in design["components"].values()}
+                        - set(lef_files))
+    masters = read_lef([path for path in lef_files if os.path.isfile(path)])
+    grid = {"master": grid_master, "orients": BANK_ORIENTS.get(settings.get("FLOW_BANK_ORIENT")), "banks": 0}
+    properties = masters.get(grid_master, {}).get("properties", {})
+    if "width" in properties and "depth" in properties:
+        grid["banks"] = GRID_BITS // (int(properties["width"]) * int(properties["depth"]))
 
     if design["die"] is None or not design["components"]:
         verdicts.judge("read", False, f"{arguments.def_file} has no die area or no components")
@@ -1077,16 +1194,21 @@ def main():
     elif settings.get("FLOW_PLAN") not in PLANS:
         verdicts.judge("flow_settings", False, f"the flow's settings name no known plan (FLOW_PLAN {settings.get('FLOW_PLAN', 'unset')}, "
                        f"known: {' '.join(PLANS)})")
+    elif not grid["banks"] or grid["orients"] is None:
+        verdicts.judge("flow_settings", False, f"the flow's settings name no grid macro of the kit or no bank orientation "
+                       f"(GRID_MACRO {grid_master or 'unset'}, FLOW_BANK_ORIENT {settings.get('FLOW_BANK_ORIENT', 'unset')}, "
+                       f"known: {' '.join(BANK_ORIENTS)})")
     else:
         plan = PLANS[settings["FLOW_PLAN"]]
         core = check_outline(design, masters, synthesized, plan, verdicts)
         if core is not None:
             # the flow's row-cutting halo, less the rounding of placement
             halo = tuple(max(0.0, float(settings.get(name, 0.0)) - 0.01) for name in ("halo_x", "halo_y"))
-            check_macros(design, masters, core, halo, plan, verdicts)
+            check_macros(design, masters, core, halo, plan, grid, verdicts)
+            check_pin_tracks(design, masters, verdicts)
             check_spares(design, masters, synthesized, core,
                          arguments.spares or os.path.splitext(arguments.def_file)[0] + ".spares.txt", verdicts, used)
-        check_pins(design, masters, plan, verdicts)
+        check_pins(design, masters, plan, grid["master"], verdicts)
         check_layers(design, settings, text, plan, verdicts)
         check_settings(settings, plan, verdicts)
         check_supplies(design, masters, verdicts)

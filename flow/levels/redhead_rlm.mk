@@ -10,6 +10,7 @@ FLOW_UTILIZATION := 0.46
 FLOW_ASPECT      := 1.25
 FLOW_CORRIDOR    := 19.44
 FLOW_OUTLINE     := 202.5x162.0
+GRID_MACRO       := fakeram_256x64
 
 # Power grid
 # M9 runs out to the north and south die edges, where no neighbour abuts.

@@ -11,6 +11,7 @@ FLOW_UTILIZATION := 0.46
 FLOW_ASPECT      := 0.80
 FLOW_CORRIDOR    := 38.88
 FLOW_OUTLINE     := 162.0x202.5
+GRID_MACRO       := fakeram_256x64
 
 # Power grid
 # M8 runs out to the west and east die edges, where the parent feeds the
