@@ -394,19 +394,21 @@ check-targets-bad: check-targets
 # =============================================================================
 
 # Level redhead_rlm keeps the pins, supply shapes and obstructions of release
-# 2.0 exactly. The reference list was written from release 2.0's abstract by
-# scripts/lef_pins.py. A later level is held to its own pin plan instead:
+# 2.0 exactly, and so does redhead_rlm_wide, which takes its place in the
+# parent. The reference list was written from release 2.0's abstract by
+# scripts/lef_pins.py. Another level is held to its own pin plan instead:
 # every signal pin at the place, layer and size that the plan gives, and VDD
 # and VSS on M8 and M9 only, the level's edge layer out to two edges of the
 # outline and the other layer inset.
 LEF_PINS_DIR       = $(CHECKS_DIR)/lef_pins/$(LEVEL)
 LEF_PINS_LEF      ?= $(VIEW_DIR)/$(TOP).lef
 LEF_PINS_BAD_PIN  := fft_in_data[0]
+LEF_PINS_KEPT     := $(filter $(LEVEL),$(TOP) $(TOP)_wide)
 
-ifeq ($(LEVEL),$(TOP))
+ifneq ($(LEF_PINS_KEPT),)
 LEF_PINS_REFERENCE := tests/lef/$(TOP)_2.0.pins
 LEF_PINS_CHECK      = $(PYTHON) scripts/lef_pins.py --reference $(LEF_PINS_REFERENCE)
-LEF_PINS_SOURCE    ?= views/$(LEVEL).lef
+LEF_PINS_SOURCE    ?= $(if $(filter $(TOP),$(LEVEL)),views/$(LEVEL).lef,$(LEF_PINS_LEF))
 else
 LEF_PINS_PLAN      ?= $(FLOW_DIR)/1_2_pins.tcl
 LEF_PINS_CHECK      = $(PYTHON) scripts/lef_pins.py --plan $(LEF_PINS_PLAN) --edge-layer $(PDN_EDGE_LAYER)
@@ -416,7 +418,7 @@ endif
 # A supply fault of the level: the first M9 shape of VDD dropped against the
 # reference list, or the first edge-to-edge strap of VDD on the edge layer
 # cut 2.16 um short of its first edge.
-ifeq ($(LEVEL),$(TOP))
+ifneq ($(LEF_PINS_KEPT),)
 LEF_PINS_SUPPLY_EDIT = awk '$$1 == "PIN" && $$2 == "VDD" {pin = 1} pin && $$1 == "LAYER" {m9 = ($$2 == "M9")} \
   pin && m9 && $$1 == "RECT" && !dropped {dropped = 1; next} $$1 == "END" && $$2 == "VDD" {pin = 0} {print}'
 LEF_PINS_SUPPLY_FAULT := ^FAIL  lef_pins: missing +VDD .* M9
