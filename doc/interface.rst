@@ -4,7 +4,7 @@ Redhead-RLM interface specification
 
 Redhead-RLM is reached through its FFT bus, its result stream and an APB register port. This specification
 gives their ports, registers and packet, and the outcome of every conflict. It is at revision 2.1, the source of
-release 2.1. The revisions are listed below, and the rows that a revision changed name it.
+releases 2.1, 2.2 and 2.3. The revisions are listed below, and the rows that a revision changed name it.
 
 ======== ======== ==========================================================================================
 Revision Release  Change
@@ -152,6 +152,10 @@ Address Name       Access  Fields                                               
 to
 0x7FC
 ======= ========== ======= =========================================================================== ==========
+
+ID names the revision of the register interface, not the release or the layout. Every 2.x release and every level
+(``redhead_rlm``, ``redhead_rlm_ns`` and ``redhead_rlm_wide``) has register interface revision 2.0 and reads
+0x524C4D02. A parent tells the levels apart by the views that it integrates, as the integration notes describe.
 
 A bit of ERR is set by its event and cleared by a write with a 1 in its place. An event in the cycle of a clearing
 write is kept, and compute reset clears every bit. flag_missing is set by every evaluation that ends with

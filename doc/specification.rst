@@ -2,7 +2,7 @@
 Redhead-RLM block specification
 ===============================
 
-This specification is at revision 2.2, the source of releases 2.1 and 2.2. The revisions are listed below, and the text that
+This specification is at revision 2.3, the source of releases 2.1, 2.2 and 2.3. The revisions are listed below, and the text that
 a revision changed names it.
 
 ======== ======== ==========================================================================================
@@ -20,6 +20,9 @@ Revision Release  Change
 2.2      2.2      Section 8.5 adds the level ``redhead_rlm_ns``, the same netlist in an outline turned for a
                   parent whose FFT lies south of the block. The RTL, the ports, the registers and every stated
                   latency are those of revision 2.1.
+2.3      2.3      Sections 4.4 and 8.6 add the level ``redhead_rlm_wide``, whose grid is built on four 256 x 128
+                  banks. The ports, the registers, the ID value and every stated latency are those of revision
+                  2.1, and so are the outline, the pins and the supply straps.
 ======== ======== ==========================================================================================
 
 1. Design
@@ -272,6 +275,33 @@ the cycle after a read, so the two behaviours never differ at a register.
 Each SRAM wrapper clocks its macro through a clock gate enabled by the signal that drives the macro's chip enable,
 and opened by reset and ``scan_en`` like every other gate. The macro therefore sees a clock edge only in a cycle that
 accesses it, and its read data stay at the output until the next access.
+
+4.4 Grid of level redhead_rlm_wide
+----------------------------------
+
+The level ``redhead_rlm_wide`` (revision 2.3) builds the grid on four 256 x 128 banks (``fakeram_256x128``) in
+place of eight 256 x 64 banks. Subcarrier k of snapshot n lies in bank floor((k mod 8) / 2) at address
+128n + floor(k/8), in bits [64h+63:64h] of the 128-bit word with h = k mod 2. The 64-bit word of each subcarrier
+is that of section 4.1. The estimator's write of eight consecutive subcarriers fills all four words in one cycle,
+so every write is a whole word and the banks need no write mask.
+
+A read window starts at a subcarrier whose bank slot s = k mod 8 is 0 or 4. The table below gives the row that
+each bank reads for a window that starts in row r.
+
+====== ================ ================
+Bank   Slots            Row read
+====== ================ ================
+0      0 and 1          r at s = 0, r + 1 at s = 4
+1      2 and 3          r at s = 0, r + 1 at s = 4
+2      4 and 5          r
+3      6 and 7          r
+====== ================ ================
+
+Each bank thus reads one row in every window, as each bank of the eight-bank grid does, and the grid gives the
+gather the same eight 64-bit slots in subcarrier order. The gather, the lanes and every other unit are unchanged,
+and so are the edges of the read pipeline (section 5.1). Bank b feeds slots 2b and 2b+1, so at s = 4, after the
+gather's swap of halves, bank 0 feeds lanes 4 and 5. Each bank has the address, write, read and SRAM clock gates of
+a bank of section 4.3, so the design has five SRAM clock gates with the table's in place of nine.
 
 5. Read pipeline and throughput
 ===============================
@@ -562,6 +592,40 @@ from the mean clock arrival at the registers, so a parent sees the same budgets 
 gates are fed from the ungated tree and drive their pins through a buffer, as in ``redhead_rlm``. The scan chains
 are stitched after placement in strips from south to north, each strip running east and back west, so that both
 ends lie near the scan ports on the west edge, and are reordered by clock leaf after the tree.
+
+8.6 Level redhead_rlm_wide
+--------------------------
+
+The level ``redhead_rlm_wide`` lays out the design of section 4.4 in the outline of ``redhead_rlm``, with the same
+pins, supply straps, constraints and budgets, so that a parent takes it in the place of ``redhead_rlm`` without
+change. Only the grid, its bank block and the layout that follows from them differ.
+
+The bank block keeps its place and size, x 47.79 to 154.67 um and y 22.68 to 106.68 um, and each 16.72 x 84.0 um
+bank stands where a column of two banks of ``redhead_rlm`` stood. Channel A serves banks 0 and 2 and channel B
+banks 1 and 3, so from west to east the columns hold banks 0, 2, 1 and 3, each pair with its pins facing its
+channel. Lanes 0, 1, 4 and 5 still read only channel A, and lanes 2, 3, 6 and 7 only channel B.
+
+====== ============== ============ ==================================================
+Bank   x (um)         Orientation  Pins
+====== ============== ============ ==================================================
+0      47.79          R180         east, facing channel A
+2      84.51          MX           west, facing channel A
+1      101.23         R180         east, facing channel B
+3      137.95         MX           west, facing channel B
+====== ============== ============ ==================================================
+
+The banks are turned upside down, so that the read-data pins, which lie lowest in R0, stand at the north end
+beside the lane mouths, and the write-data and address pins face the estimator in the south. The kit's pins lie
+at 0.012 um modulo the 0.048 um M4 pitch in R0 and the macro is 1,750 pitches tall, so a flipped bank has its pins
+on M4 tracks only with its lower edge at 0.024 um modulo 0.048 um. The lower edge is therefore 22.68 um, 84 rows
+above the core's, 1.08 um above that of ``redhead_rlm``. The first placements of both choices are compared in the
+run record of release 2.3. The floorplan check holds each level to its own orientations and every macro pin to
+an M4 track.
+
+The power grid is that of section 8.3, with the macro grid on the wide banks. The project's drop report counts
+5.66 mW for each wide bank, the power of two 256 x 64 banks at 1.2 GHz, so the grid's total assumption stays
+22.6 mW. Each wide bank's SRAM clock gate is fed from the ungated tree and drives the bank's clock pin through a
+buffer, as in ``redhead_rlm``.
 
 9. Timing budgets
 =================

@@ -54,8 +54,9 @@ MOST_UNRESOLVED = 0.02
 
 BANK_NAME  = re.compile(r"^u_grid\.bank\[(\d+)\]\.")
 TABLE_NAME = re.compile(r"^u_table\.")
-BANKS      = 8
-CHANNELS   = [("A", 0, 1), ("B", 2, 3)]
+# Eight banks in two rows, or four tall ones in one row; channel A lies
+# between the first two columns from the west, channel B between the last two.
+BANK_COUNTS = (4, 8)
 
 # -----------------------------------------------------------------------------
 # Colours and sizes
@@ -441,8 +442,8 @@ def macros(design, masters):
             found.append((name, box, int(bank.group(1)) if bank else None))
     banks = sorted(bank for _, _, bank in found if bank is not None)
     tables = [name for name, _, _ in found if TABLE_NAME.match(name)]
-    if banks != list(range(BANKS)) or len(tables) != 1:
-        fail(f"expected grid banks 0 to {BANKS - 1} and one BLER table, "
+    if len(banks) not in BANK_COUNTS or banks != list(range(len(banks))) or len(tables) != 1:
+        fail(f"expected grid banks 0 to 3 or 0 to 7 and one BLER table, "
              f"found banks {banks} and {len(tables)} tables")
     return found
 
@@ -472,11 +473,12 @@ def draw_macros(frame, found, labels=True, filled=True):
 def draw_channels(frame, found):
     """Letters of the bank channels, between the two bank rows."""
     picture = frame.picture
-    boxes = {bank: box for _, box, bank in found if bank is not None}
-    for letter, west, east in CHANNELS:
-        left = frame.pixels(boxes[west])[2]
-        right = frame.pixels(boxes[east])[0]
-        middle_y = frame.pixels(boxes[west])[1]
+    lowest = min(box[1] for _, box, bank in found if bank is not None)
+    columns = sorted(box for _, box, bank in found if bank is not None and box[1] == lowest)
+    for letter, west, east in (("A", columns[0], columns[1]), ("B", columns[2], columns[3])):
+        left = frame.pixels(west)[2]
+        right = frame.pixels(east)[0]
+        middle_y = frame.pixels(west)[1]
         x = (left + right) / 2
         picture.fill((x - 6, middle_y - 7, x + 7, middle_y + 7), colour(BACKGROUND))
         picture.outline((x - 6, middle_y - 7, x + 7, middle_y + 7), colour(MACRO_EDGE))
