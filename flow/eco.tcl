@@ -4,7 +4,13 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 6_final 1
+# Stage names: the ECO after finishing by default, or the one that a level
+# runs on the routed database before finishing (ECO_FROM 6_3_vt).
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set eco_edit [expr {[info exists ::env(ECO_EDIT)] ? $::env(ECO_EDIT) : "7_1_eco_edit"}]
+set eco_out  [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "7_eco"}]
+
+load_stage $eco_from 1
 set_propagated_clock [all_clocks]
 dont_use_cells
 run_hook finish
@@ -14,9 +20,9 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
 } else {
-  extract_for_timing $build/7_eco.before.spef
+  extract_for_timing $build/$eco_out.before.spef
 }
-report_stage_timing 7_eco.before
+report_stage_timing $eco_out.before
 
 remove_fillers
 
@@ -31,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 detailed_placement
 
 foreach inst $held {
@@ -41,4 +47,4 @@ foreach inst $held {
 }
 check_placement -verbose
 
-save_stage 7_1_eco_edit
+save_stage $eco_edit

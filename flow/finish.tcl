@@ -4,7 +4,8 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 6_3_vt 1
+# A level with an ECO on the routed database finishes its result instead.
+load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "6_3_vt"}] 1
 set_propagated_clock [all_clocks]
 run_hook finish
 

@@ -340,13 +340,52 @@ $(STAMPS)/6_3_vt.sha: $(INPUTS_6_3_vt)
 $(FLOW_DIR)/6_3_vt.odb: $(STAMPS)/6_3_vt.sha
 	@$(call flow_stage,vt_swap.tcl,6_3_vt)
 
-INPUTS_6_final   := $(FLOW_DIR)/6_3_vt.odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SHARED) $(PNR_HOOK_FINISH)
-SETTINGS_6_final := $(FLOW_TOOL)
+# A level that sets FLOW_ECO repairs the routed database of 6_3_vt in the
+# ECO stage of section 7 (6_4_1_eco_edit, 6_4_2_eco_nets, 6_4_eco), which
+# reroutes only the nets that the edit touched, and finishes that result.
+FLOW_ECO             ?=
+FLOW_ECO_HOLD_MARGIN ?= 10
+FINISH_FROM          := $(if $(FLOW_ECO),6_4_eco,6_3_vt)
+
+ifneq ($(FLOW_ECO),)
+INPUTS_6_4_1_eco_edit   := $(FLOW_DIR)/6_3_vt.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SHARED) $(PNR_HOOK_FINISH)
+SETTINGS_6_4_1_eco_edit := $(FLOW_TOOL) $(FLOW_ECO) $(FLOW_ECO_HOLD_MARGIN)
+OUTPUTS_6_4_1_eco_edit  := $(FLOW_DIR)/6_4_1_eco_edit.odb $(FLOW_DIR)/6_4_1_eco_edit.def
+
+$(STAMPS)/6_4_1_eco_edit.sha: $(INPUTS_6_4_1_eco_edit)
+$(FLOW_DIR)/6_4_1_eco_edit.odb: $(STAMPS)/6_4_1_eco_edit.sha
+	@$(call flow_stage,eco.tcl,6_4_1_eco_edit,ECO_FROM=6_3_vt ECO_EDIT=6_4_1_eco_edit ECO_OUT=6_4_eco ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN))
+
+$(FLOW_DIR)/6_4_1_eco_edit.def: $(FLOW_DIR)/6_4_1_eco_edit.odb ;
+
+INPUTS_6_4_2_eco_nets   := $(FLOW_DIR)/6_3_vt.def $(FLOW_DIR)/6_4_1_eco_edit.def $(FLOW_SCRIPTS)/eco.py
+SETTINGS_6_4_2_eco_nets := $(PYTHON)
+OUTPUTS_6_4_2_eco_nets  := $(FLOW_DIR)/6_4_2_eco_nets.tcl
+
+$(STAMPS)/6_4_2_eco_nets.sha: $(INPUTS_6_4_2_eco_nets)
+$(FLOW_DIR)/6_4_2_eco_nets.tcl: $(STAMPS)/6_4_2_eco_nets.sha
+	@$(PYTHON) $(FLOW_SCRIPTS)/eco.py --before $(FLOW_DIR)/6_3_vt.def --after $(FLOW_DIR)/6_4_1_eco_edit.def --out $@.new
+	@$(call flow_replace,$@)
+
+INPUTS_6_4_eco   := $(FLOW_DIR)/6_4_1_eco_edit.odb $(FLOW_DIR)/6_4_2_eco_nets.tcl $(FLOW_SCRIPTS)/eco_route.tcl \
+  $(FLOW_SHARED) $(PNR_HOOK_ROUTE)
+SETTINGS_6_4_eco := $(FLOW_TOOL)
+OUTPUTS_6_4_eco  := $(FLOW_DIR)/6_4_eco.odb
+
+$(STAMPS)/6_4_eco.sha: $(INPUTS_6_4_eco)
+$(FLOW_DIR)/6_4_eco.odb: $(STAMPS)/6_4_eco.sha
+	@$(call flow_stage,eco_route.tcl,6_4_eco,ECO_EDIT=6_4_1_eco_edit ECO_NETS=6_4_2_eco_nets ECO_OUT=6_4_eco)
+
+$(FLOW_DIR)/6_3_vt.def: $(FLOW_DIR)/6_3_vt.odb ;
+endif
+
+INPUTS_6_final   := $(FLOW_DIR)/$(FINISH_FROM).odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SHARED) $(PNR_HOOK_FINISH)
+SETTINGS_6_final := $(FLOW_TOOL) $(FINISH_FROM)
 OUTPUTS_6_final  := $(FLOW_DIR)/6_final.odb $(ROUTED_DEF) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
 
 $(STAMPS)/6_final.sha: $(INPUTS_6_final)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final.sha
-	@$(call flow_stage,finish.tcl,6_final)
+	@$(call flow_stage,finish.tcl,6_final,FINISH_FROM=$(FINISH_FROM))
 
 $(ROUTED_DEF) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
 

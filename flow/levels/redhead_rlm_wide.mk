@@ -20,6 +20,16 @@ FLOW_CORRIDOR    := 19.44
 FLOW_OUTLINE     := 202.5x162.0
 FLOW_BANK_ORIENT ?= flipped
 
+# ECO on the routed database before finishing
+# Detailed routing took 9.4 ps of hold slack from the APB write data into the
+# BLER table (u_apb.wdata_c to wd_in) at FF, past the margin that hold repair
+# keeps before routing. Sign-off's extraction read that path 1.3 ps below the
+# flow's (-0.5 against +0.8 ps), so the routed layout is repaired to 2 ps at
+# the flow's extraction. The flow's 10 ps margin there would add 1,350
+# buffers for the one path.
+FLOW_ECO             := hold
+FLOW_ECO_HOLD_MARGIN := 2
+
 # Power grid
 PDN_EDGE_LAYER   := M9
 PDN_CLEAR_LAYER  := M6
