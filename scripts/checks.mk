@@ -21,11 +21,14 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  the check passe
   echo "PASS  the check refused the bad input"
 
 # Checks of the sources, the synthesized netlist and the flow's own rules
-# are made once. Checks of a layout are made for each level (make
-# LEVEL=redhead_rlm_ns checks-level).
+# are made once for each design. Checks of a layout are made for each level
+# (make LEVEL=redhead_rlm_ns checks-level). The routed DEF is held to a
+# release where the level names one, and the static drop fed at the strap
+# ends is checked on the edge-fed level.
 SOURCE_CHECKS := check-latency check-depth check-xcheck check-stage-stamps
 LEVEL_CHECKS  := check-vt-share check-clocks check-scan check-scan-routed check-scan-write check-scan-capture \
-  check-targets check-lef-pins $(if $(filter $(TOP),$(LEVEL)),check-def-digest,check-ir-edges)
+  check-targets check-lef-pins $(if $(DEF_DIGEST_REFERENCE),check-def-digest) \
+  $(if $(filter $(TOP)_ns,$(LEVEL)),check-ir-edges)
 
 .PHONY: checks checks-bad checks-source checks-source-bad checks-level checks-level-bad
 checks: checks-source checks-level
@@ -485,34 +488,59 @@ check-stage-stamps-bad:
 	@rm -rf $(STAGE_STAMPS_DIR)/bad/project
 
 # =============================================================================
-# Routed layout of release 2.1
+# Digests of released netlists and layouts
 # =============================================================================
 
-# The flow takes a level since release 2.2, and redhead_rlm must still give
-# the routed DEF of release 2.1 byte for byte. The bad input is that DEF with
-# one placement moved by one database unit.
-DEF_DIGEST_DIR       = $(CHECKS_DIR)/def_digest
-DEF_DIGEST_REFERENCE := tests/layout/$(TOP)_2.1.sha256
+# $(call digest_check,name,file,reference,what): the file's sha256 must be the
+# one recorded in the reference file, on its one line that is not a comment.
+digest_check = ( [ -f '$(3)' ] || { echo "FAIL  $(1): no reference digest for level $(LEVEL)$(if $(3), ($(3) is missing))"; exit 1; }; \
+  [ -f $(2) ] || { echo "FAIL  $(1): $(2) does not exist"; exit 1; }; \
+  expected=$$(grep -v '^\#' $(3) | awk 'NF == 2 {print $$1}'); \
+  [ $$(echo "$$expected" | grep -cE '^[0-9a-f]{64}$$') = 1 ] || { echo "FAIL  $(1): no single digest in $(3)"; exit 1; }; \
+  actual=$$(sha256sum $(2) | cut -c1-64); \
+  if [ "$$actual" = "$$expected" ]; then echo "pass  $(1): $(2) is $(4) ($$actual)"; \
+  else echo "FAIL  $(1): $(2) has sha256 $$actual, $(4) has $$expected"; exit 1; fi )
 
-# $(call def_digest,DEF)
-def_digest = ( [ -f $(1) ] || { echo "FAIL  def_digest: $(1) does not exist"; exit 1; }; \
-  expected=$$(grep -v '^\#' $(DEF_DIGEST_REFERENCE) | awk 'NF == 2 {print $$1}'); \
-  [ -n "$$expected" ] || { echo "FAIL  def_digest: no digest in $(DEF_DIGEST_REFERENCE)"; exit 1; }; \
-  actual=$$(sha256sum $(1) | cut -c1-64); \
-  if [ "$$actual" = "$$expected" ]; then echo "pass  def_digest: $(1) is the routed DEF of release 2.1 ($$actual)"; \
-  else echo "FAIL  def_digest: $(1) has sha256 $$actual, release 2.1 has $$expected"; exit 1; fi )
+# The synthesized netlist of design.json must stay that of release 2.1, whose
+# routed DEF the digest below holds. make signoff checks it before any layout
+# starts. The bad input is the netlist with one character of a port name
+# changed.
+NETLIST_DIGEST_DIR        = $(BUILD)/checks/netlist_digest
+NETLIST_DIGEST_NETLIST   := $(BUILD)/synth/$(TOP).v
+NETLIST_DIGEST_REFERENCE := tests/layout/$(TOP)_2.1.netlist.sha256
+NETLIST_DIGEST_RELEASE    = the netlist of release 2.1
+
+.PHONY: check-netlist-digest check-netlist-digest-bad
+check-netlist-digest:
+	@$(call digest_check,netlist_digest,$(NETLIST_DIGEST_NETLIST),$(NETLIST_DIGEST_REFERENCE),$(NETLIST_DIGEST_RELEASE))
+
+check-netlist-digest-bad:
+	@mkdir -p $(NETLIST_DIGEST_DIR)
+	@[ -f $(NETLIST_DIGEST_NETLIST) ] || { echo "FAIL  no netlist to break: $(NETLIST_DIGEST_NETLIST) does not exist"; exit 1; }
+	sed '0,/^  input rst_n;$$/ s//  input rst_m;/' $(NETLIST_DIGEST_NETLIST) > $(NETLIST_DIGEST_DIR)/renamed.v
+	@[ "$$(cmp -l $(NETLIST_DIGEST_NETLIST) $(NETLIST_DIGEST_DIR)/renamed.v | wc -l)" = 1 ] \
+	  || { echo "FAIL  the bad copy does not differ in exactly one character"; exit 1; }
+	@$(call expect_failure,$(call digest_check,netlist_digest,$(NETLIST_DIGEST_DIR)/renamed.v,$(NETLIST_DIGEST_REFERENCE),$(NETLIST_DIGEST_RELEASE)),$(NETLIST_DIGEST_DIR)/renamed.log,^FAIL  netlist_digest: .* has sha256)
+
+# A level may hold its routed DEF to that of a release, byte for byte, by
+# naming the reference in its settings (DEF_DIGEST_REFERENCE, a file
+# tests/layout/LEVEL_RELEASE.sha256). The bad input is that DEF with one
+# placement moved by one database unit.
+DEF_DIGEST_DIR     = $(CHECKS_DIR)/def_digest
+DEF_DIGEST_RELEASE = the routed DEF of release $(lastword $(subst _, ,$(basename $(notdir $(DEF_DIGEST_REFERENCE)))))
 
 .PHONY: check-def-digest check-def-digest-bad
 check-def-digest:
-	@$(call def_digest,$(ROUTED_DEF))
+	@$(call digest_check,def_digest,$(ROUTED_DEF),$(DEF_DIGEST_REFERENCE),$(DEF_DIGEST_RELEASE))
 
 check-def-digest-bad:
 	@mkdir -p $(DEF_DIGEST_DIR)
+	@[ -f $(ROUTED_DEF) ] || { echo "FAIL  no routed DEF to break: $(ROUTED_DEF) does not exist"; exit 1; }
 	awk '!moved && match($$0, /PLACED \( -?[0-9]+ /) { split(substr($$0, RSTART, RLENGTH), place, " "); \
 	  $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " place[3] + 1 " " substr($$0, RSTART + RLENGTH); moved = 1 } {print}' \
 	  $(ROUTED_DEF) > $(DEF_DIGEST_DIR)/moved.def
 	@if cmp -s $(ROUTED_DEF) $(DEF_DIGEST_DIR)/moved.def; then echo "FAIL  the bad copy was not made"; exit 1; fi
-	@$(call expect_failure,$(call def_digest,$(DEF_DIGEST_DIR)/moved.def),$(DEF_DIGEST_DIR)/moved.log,^FAIL  def_digest: .* has sha256)
+	@$(call expect_failure,$(call digest_check,def_digest,$(DEF_DIGEST_DIR)/moved.def,$(DEF_DIGEST_REFERENCE),$(DEF_DIGEST_RELEASE)),$(DEF_DIGEST_DIR)/moved.log,^FAIL  def_digest: .* has sha256)
 
 # =============================================================================
 # Static drop with the supply fed at the strap ends

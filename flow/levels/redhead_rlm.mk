@@ -28,3 +28,9 @@ PDN_M8_STRAPS    := -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.013
 TOP_TRIAL_EDGES    := south north
 TOP_TRIAL_STRIPS   := 0,12.28,237.06,22.28 0,174.28,237.06,184.28
 TOP_TRIAL_PIN_MOVE := 5 0
+
+# =============================================================================
+# Release reference
+# =============================================================================
+# The routed DEF must stay that of release 2.1 byte for byte.
+DEF_DIGEST_REFERENCE := tests/layout/redhead_rlm_2.1.sha256

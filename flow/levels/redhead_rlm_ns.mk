@@ -30,3 +30,9 @@ PDN_M8_STRAPS    := -width 1.700 -spacing 1.000 -pitch 5.40 -offset 1.400
 TOP_TRIAL_EDGES    := west east
 TOP_TRIAL_STRIPS   := 12.28,0,22.28,237.06 174.28,0,184.28,237.06
 TOP_TRIAL_PIN_MOVE := 0 5
+
+# =============================================================================
+# Release reference
+# =============================================================================
+# The routed DEF must stay that of release 2.2 byte for byte.
+DEF_DIGEST_REFERENCE := tests/layout/redhead_rlm_ns_2.2.sha256
