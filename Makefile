@@ -450,14 +450,19 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR
 
 .PHONY: signoff signoff-level signoff-quick early check-floorplan check-floorplan-bad
 
-# Both levels are laid out from one synthesis and signed off side by side,
-# each by its own configuration and with its own checks. The checks that
-# need only the sources run once, with redhead_rlm. Each level's log is kept
-# in the sign-off folder and its verdict lines printed.
-SIGNOFF_LEVELS := redhead_rlm redhead_rlm_ns
+# Every level is laid out from the netlist of its design and signed off
+# beside the others, each by its own configuration and with its own checks.
+# Both netlists are built first, and no layout starts unless the netlist of
+# design.json is still that of release 2.1. The checks that need only the
+# sources run once for each design, in redhead_rlm for design.json and in a
+# level with a design file of its own for that design. Each level's log is
+# kept in the sign-off folder and its verdict lines printed.
+SIGNOFF_LEVELS := redhead_rlm redhead_rlm_ns redhead_rlm_wide
 
-signoff: $(SYNTH_NETLIST)
+signoff:
 	@mkdir -p $(SIGNOFF_DIR)
+	@for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level synth; done
+	@$(MAKE) --no-print-directory check-netlist-digest check-netlist-digest-bad
 	@declare -A pids; failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff   $$level (log $(SIGNOFF_DIR)/make.$$level.log)"; \
@@ -486,8 +491,11 @@ signoff-level: finish views
 	$(FLOORPLAN_CHECK) --chains $(PLACED_CHAINS) $(PLACED_DEF) || touch $(LEVEL_FAILED)
 	$(MAKE) --no-print-directory check-floorplan-bad check-chains check-chains-bad || touch $(LEVEL_FAILED)
 	$(MAKE) --no-print-directory checks-level checks-level-bad views-sdc-bad || touch $(LEVEL_FAILED)
+ifneq ($(filter $(TOP),$(LEVEL))$(DESIGN_SUFFIX),)
+	$(MAKE) --no-print-directory checks-source checks-source-bad bench-bad || touch $(LEVEL_FAILED)
+endif
 ifeq ($(LEVEL),$(TOP))
-	$(MAKE) --no-print-directory checks-source checks-source-bad eco-wiring eco-wiring-bad bench-bad || touch $(LEVEL_FAILED)
+	$(MAKE) --no-print-directory eco-wiring eco-wiring-bad || touch $(LEVEL_FAILED)
 endif
 	$(MAKE) --no-print-directory top-trial top-trial-bad || touch $(LEVEL_FAILED)
 	@[ ! -e $(LEVEL_FAILED) ]
@@ -499,7 +507,7 @@ model-test:
 	$(PYTHON) -m pytest -q model/tests
 
 signoff-quick:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/quick
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/quick/$(LEVEL)
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early/$(LEVEL)
