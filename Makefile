@@ -844,38 +844,46 @@ top-trial-bad:
 # Continuous integration
 # =============================================================================
 
-# Each step runs on its own; a step whose prerequisite failed is counted as
-# failed without running. A step LEVEL/target runs for that level. The
-# checks of the sources run once, the layout steps for both levels.
-NS := redhead_rlm_ns
-CI_STEPS := model-test model-cases model-cases-bad signoff-quick place equiv-place early check-floorplan check-floorplan-bad \
-  check-chains-cts check-chains-cts-bad $(NS)/place $(NS)/equiv-place $(NS)/early $(NS)/check-floorplan \
-  $(NS)/check-floorplan-bad
-CI_NEEDS := equiv-place:place early:place check-floorplan:place check-floorplan-bad:place \
-  check-chains-cts:place check-chains-cts-bad:place $(NS)/equiv-place:$(NS)/place $(NS)/early:$(NS)/place \
-  $(NS)/check-floorplan:$(NS)/place $(NS)/check-floorplan-bad:$(NS)/place
+# The steps of one chain run one after another, and the chains run side by
+# side, CI_JOBS steps at a time with TOOL_THREADS threads each. A step
+# LEVEL/target runs for that level, and a step whose need failed is counted
+# as failed without running. Each design is synthesized once, in the chain of
+# its first level, and proved against its RTL in a chain of its own, so that
+# no two chains build the same netlist or proof. Every step's log is kept in
+# $(CI_DIR).
+CI_DIR  := $(BUILD)/ci
+CI_JOBS ?= 4
+NS      := $(TOP)_ns
+WIDE    := $(TOP)_wide
+
+CI_LAYOUT := place equiv-place early check-floorplan check-floorplan-bad
+
+CI_CHAIN_$(TOP)     := synth $(CI_LAYOUT) check-chains-cts check-chains-cts-bad
+CI_CHAIN_$(NS)      := $(addprefix $(NS)/,$(CI_LAYOUT))
+CI_CHAIN_$(WIDE)    := $(addprefix $(WIDE)/,synth $(CI_LAYOUT))
+CI_CHAIN_proofs     := equiv-synth $(WIDE)/equiv-synth
+CI_CHAIN_quick      := signoff-quick
+CI_CHAIN_quick_wide := $(WIDE)/signoff-quick
+CI_CHAIN_model      := model-test model-cases model-cases-bad
+CI_CHAINS           ?= $(TOP) $(NS) $(WIDE) proofs quick quick_wide model
+
+# $(call ci_level_needs,level prefix,prefix of the level that synthesizes its design)
+ci_level_needs = $(1)place:$(2)synth $(1)equiv-place:$(1)place $(1)equiv-place:$(2)equiv-synth \
+  $(foreach step,early check-floorplan check-floorplan-bad,$(1)$(step):$(1)place)
+
+CI_NEEDS := equiv-synth:synth $(WIDE)/equiv-synth:$(WIDE)/synth \
+  $(call ci_level_needs,,) check-chains-cts:place check-chains-cts-bad:place \
+  $(call ci_level_needs,$(NS)/,) $(call ci_level_needs,$(WIDE)/,$(WIDE)/)
+
+# The steps are started through CI_MAKE rather than $(MAKE), so that make -n
+# ci prints the command instead of starting every step's dry run at once.
+CI_MAKE = $(MAKE)
 
 .PHONY: ci test
 ci test:
-	@mkdir -p $(SIGNOFF_DIR)
-	@passed=0; failed=0; failed_steps=" "; start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  need=""; \
-	  for pair in $(CI_NEEDS); do [ "$${pair%%:*}" = "$$step" ] && need="$${pair#*:}"; done; \
-	  if [ -n "$$need" ] && [[ "$$failed_steps" == *" $$need "* ]]; then \
-	    echo "FAIL  $$step (not run: $$need failed)"; failed=$$((failed + 1)); failed_steps="$$failed_steps$$step "; continue; \
-	  fi; \
-	  level=$(TOP); target=$$step; \
-	  if [[ "$$step" == */* ]]; then level=$${step%%/*}; target=$${step#*/}; fi; \
-	  echo "----  $$step"; \
-	  if $(MAKE) --no-print-directory LEVEL=$$level $$target; then \
-	    echo "pass  $$step"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL  $$step"; failed=$$((failed + 1)); failed_steps="$$failed_steps$$step "; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
-	[ $$failed -eq 0 ]
+	@$(PYTHON) scripts/ci_steps.py --jobs $(CI_JOBS) --level $(TOP) --logs $(CI_DIR) \
+	  $(foreach chain,$(CI_CHAINS),--chain '$(strip $(CI_CHAIN_$(chain)))') \
+	  $(addprefix --need ,$(CI_NEEDS)) -- $(CI_MAKE) --no-print-directory TOOL_THREADS=$(TOOL_THREADS)
 
 .PHONY: clean
 clean:
