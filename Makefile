@@ -269,6 +269,7 @@ ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
 include scripts/bench_bad.mk
+include scripts/grid_compare.mk
 
 # =============================================================================
 # Equivalence
