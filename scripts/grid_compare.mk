@@ -86,3 +86,85 @@ expect_grid_refusal = if $(GRID_COMPARE_CHECK) $(1) > $(2) 2>&1; then cat $(2); 
     echo "FAIL  the grid comparison passed a bad input ($(2))"; exit 1; fi; \
   grep -Eq '$(3)' $(2) || { cat $(2); echo "FAIL  the grid comparison failed for another reason ($(2))"; exit 1; }; \
   grep -E -A2 '$(3)' $(2) | sed '1s/^FAIL  /refused as it must be: /'
+
+# =============================================================================
+# Formal equivalence
+# =============================================================================
+
+# SymbiYosys proves the two grids equal at their ports for every input
+# sequence from power-up (tests/grid_equiv/). Only a proof of both tasks
+# passes. A counterexample, an undecided result, a missing tool or file and
+# a run over its time limit fail.
+GRID_EQUIV_DIR       = $(BUILD)/grid_equiv
+GRID_EQUIV_SECONDS  ?= 1200
+GRID_EQUIV_TASKS    := grid sram
+GRID_EQUIV_BAD_MODEL ?= tests/grid_equiv/wide_ram_write_first.patch
+
+# $(call grid_equiv_run,job folder,tree with the wide grid,tasks) leaves
+# task, verdict, sby exit code and seconds in the job folder's status.txt
+define grid_equiv_run
+rm -rf $(1); mkdir -p $(1)/original $(1)/mutated; \
+cp rtl/rlm_pkg.sv rtl/rlm_clock_gate.sv $(1)/original/; \
+cp rtl/rlm_grid.sv $(1)/original/grid.sv; \
+cp rtl/rlm_sram_256x64.sv $(1)/original/grid_sram.sv; \
+cp tb/models/fakeram_256x64.v $(1)/original/grid_ram.v; \
+cp $(2)/rtl/rlm_pkg.sv $(2)/rtl/rlm_clock_gate.sv $(1)/mutated/; \
+cp $(2)/rtl/wide/rlm_grid.sv $(1)/mutated/grid.sv; \
+cp $(2)/rtl/wide/rlm_sram_256x128.sv $(1)/mutated/grid_sram.sv; \
+cp $(2)/tb/models/fakeram_256x128.v $(1)/mutated/grid_ram.v; \
+cp tests/grid_equiv/grid_equiv.sby tests/grid_equiv/*.sv tests/grid_equiv/read_grids.tcl \
+  tests/mutants/clock_gate_model.v $(1)/; \
+status=0; \
+( cd $(1) && TMPDIR=/tmp timeout $(GRID_EQUIV_SECONDS) sby -j 2 -f grid_equiv.sby $(3) ) > $(1)/sby.log 2>&1 \
+  || status=$$?; \
+for task in $(3); do \
+  result=$$(grep -o "\[grid_equiv_$$task\] DONE ([A-Z]*" $(1)/sby.log | sed 's/.*(//' || true); \
+  [ -n "$$result" ] || { [ $$status -eq 124 ] && result=TIMEOUT || result=ERROR; }; \
+  seconds=$$(grep -o "\[grid_equiv_$$task\] summary: Elapsed clock time .*(\([0-9]*\))" $(1)/sby.log \
+    | sed 's/.*(\([0-9]*\))/\1/' || true); \
+  echo "$$task $$result $$status $${seconds:-?}"; \
+done > $(1)/status.txt
+endef
+
+# $(call grid_equiv_refused,job folder,task,bad input) passes when the task
+# found a counterexample and wrote its trace
+define grid_equiv_refused
+read -r task result status seconds < $(1)/status.txt; \
+trace=$$(grep -o "\[grid_equiv_$(2)\] summary: counterexample trace: .*" $(1)/sby.log | head -n 1 | sed 's/.*: //' || true); \
+if [ "$$result" = FAIL ] && [ -n "$$trace" ] && [ -f $(1)/$$trace ]; then \
+  echo "refused as it must be: $(3) by the $(2) task, $$(grep -o 'failed assertion .* at [^ ]* step [0-9]*' $(1)/sby.log \
+    | head -n 1 | sed 's/.* at //') ($(1)/$$trace)"; \
+else \
+  echo "FAIL  the $(2) task did not refuse $(3) ($$result, exit $$status, $(1))"; exit 1; \
+fi
+endef
+
+.PHONY: grid-equiv grid-equiv-bad
+
+grid-equiv: tools-formal
+	@job=$(GRID_EQUIV_DIR)/wide; \
+	$(call grid_equiv_run,$$job,.,$(GRID_EQUIV_TASKS)); \
+	failed=0; \
+	while read -r task result status seconds; do \
+	  if [ "$$result" = PASS ] && [ "$$status" -eq 0 ]; then \
+	    echo "pass  $$task (proved in $$seconds s)"; \
+	  else \
+	    echo "FAIL  $$task ($$result, exit $$status, $$job)"; failed=1; \
+	  fi; \
+	done < $$job/status.txt; \
+	exit $$failed
+
+# The grid task must refuse the planted grid bug of the comparison, and the
+# sram task a wide SRAM model that reads the new word on a write.
+grid-equiv-bad: tools-formal
+	@for case in grid:$(GRID_COMPARE_BAD) sram:$(GRID_EQUIV_BAD_MODEL); do \
+	  task=$${case%%:*}; patch=$${case#*:}; name=$$(basename $$patch .patch); \
+	  tree=$(GRID_EQUIV_DIR)/bad_$$name/tree; job=$(GRID_EQUIV_DIR)/bad_$$name/job; \
+	  rm -rf $$tree; mkdir -p $$tree; cp -r rtl tb $$tree/; \
+	  patch -s -d $$tree -p1 < $$patch || { echo "FAIL  $$patch does not apply"; exit 1; }; \
+	  if diff -r -q rtl $$tree/rtl > /dev/null && diff -r -q tb $$tree/tb > /dev/null; then \
+	    echo "FAIL  the bad copy of $$patch equals the sources"; exit 1; \
+	  fi; \
+	  $(call grid_equiv_run,$$job,$$tree,$$task); \
+	  $(call grid_equiv_refused,$$job,$$task,$$name); \
+	done
