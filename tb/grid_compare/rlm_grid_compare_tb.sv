@@ -108,7 +108,6 @@ module rlm_grid_compare_tb;
   int reset_read_in_flight;
   int scan_en_rise;
   int scan_en_with_access;
-  int read_grants;
   logic [2:0] grant_history;
   logic       rst_q;
   logic       scan_en_q;
@@ -188,7 +187,6 @@ module rlm_grid_compare_tb;
           write_with_window++;
       end
       if (grant) begin
-        read_grants++;
         window_half[rq_half]++;
         if (rq_row == 7'd127 && rq_half)
           last_row_wrap[rq_snapshot]++;
