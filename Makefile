@@ -355,7 +355,10 @@ mutant-proofs-equiv:
 # bench are proved here. Survivor 29 of release 2.1 (the index sign of lane 1)
 # was not equivalent: its proof found a counterexample. The bench's deep_fade
 # run now catches it (run r26), so it has no proof, harness or bad input here,
-# and its patch is a bad input of make bench-bad (tests/bench_bad/).
+# and its patch is a bad input of make bench-bad (tests/bench_bad/). The list
+# below is that of design.json. A level with a design file of its own sets
+# its list in its settings, and tests/mutants/survivors.csv pairs each
+# survivor of a design file with its proof (make check-mutant-proofs).
 MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot \
                         candidate_flags_load
 MUTANT_PROOF_SECONDS ?= 300

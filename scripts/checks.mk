@@ -536,3 +536,35 @@ check-ir-edges-bad: $(IR_EDGES_REPORT)
 	  $(IR_EDGES_REPORT) > $(IR_EDGES_DIR)/raised.rpt
 	@if cmp -s $(IR_EDGES_REPORT) $(IR_EDGES_DIR)/raised.rpt; then echo "FAIL  the bad copy was not made"; exit 1; fi
 	@$(call expect_failure,$(IR_EDGES_CHECK) $(IR_EDGES_DIR)/raised.rpt,$(IR_EDGES_DIR)/raised.log,^FAIL  ir_edges: VDD .* 2.00%)
+
+# =============================================================================
+# Mutant survivors and their proofs
+# =============================================================================
+
+# Every mutant that survives the bench in a sign-off run of the level's
+# design file must be listed for that file in tests/mutants/survivors.csv,
+# with a harness in the level's MUTANT_PROOFS. MUTANTS_RUN is the output
+# folder of a sign-off run with the mutants check on this tree's RTL. The
+# bad inputs are that run with its first caught mutant turned into a
+# survivor, and the run as it stands judged with the first proof left out.
+MUTANTS_RUN       ?= $(SIGNOFF_DIR)/$(LEVEL)
+MUTANT_CHECK_DIR   = $(CHECKS_DIR)/mutant_proofs
+MUTANT_CHECK       = $(PYTHON) scripts/check_mutant_proofs.py --design $(DESIGN_FILE) \
+  --survivors tests/mutants/survivors.csv
+
+.PHONY: check-mutant-proofs check-mutant-proofs-bad
+check-mutant-proofs:
+	@$(MUTANT_CHECK) --proofs "$(MUTANT_PROOFS)" --run $(MUTANTS_RUN)
+
+check-mutant-proofs-bad:
+	@rm -rf $(MUTANT_CHECK_DIR); mkdir -p $(MUTANT_CHECK_DIR)/survivor/mutants
+	@[ -f $(MUTANTS_RUN)/report.json ] || { echo "FAIL  $(MUTANTS_RUN)/report.json does not exist"; exit 1; }
+	cp $(MUTANTS_RUN)/report.json $(MUTANT_CHECK_DIR)/survivor/
+	sed '0,/^\([0-9]*,[a-z]*\),caught,test=[a-z_]*,/s//\1,survived,,/' $(MUTANTS_RUN)/mutants/mutants.csv \
+	  > $(MUTANT_CHECK_DIR)/survivor/mutants/mutants.csv
+	@if cmp -s $(MUTANTS_RUN)/mutants/mutants.csv $(MUTANT_CHECK_DIR)/survivor/mutants/mutants.csv; then \
+	  echo "FAIL  the bad copy was not made"; exit 1; fi
+	@$(call expect_failure,$(MUTANT_CHECK) --proofs "$(MUTANT_PROOFS)" --run $(MUTANT_CHECK_DIR)/survivor, \
+	  $(MUTANT_CHECK_DIR)/survivor.log,^FAIL  mutant_proofs: mutant [0-9]+ .* has no proof for)
+	@$(call expect_failure,$(MUTANT_CHECK) --proofs "$(wordlist 2,99,$(MUTANT_PROOFS))" --run $(MUTANTS_RUN), \
+	  $(MUTANT_CHECK_DIR)/proof_left_out.log,^FAIL  mutant_proofs: mutant [0-9]+ .* is proved by $(firstword $(MUTANT_PROOFS)))

@@ -8,6 +8,10 @@ DESIGN_FILE      := design_wide.json
 DESIGN_SUFFIX    := _wide
 GRID_MACRO       := fakeram_256x128
 
+# Proofs of the sign-off survivors of design_wide.json. The four survivors sit
+# in modules that both design files share, and no harness reads a grid file.
+MUTANT_PROOFS    ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid candidate_flags_load
+
 LEVEL_FLOW_DIR   := $(BUILD)/flow_wide
 FLOW_PLAN        := west_east
 FLOW_UTILIZATION := 0.46
