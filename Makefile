@@ -427,9 +427,13 @@ MUTANT_BAD_CASES := lane_magnitude_bit11:lane_output_bit \
                     candidate_flags_load:candidate_missing_at_push \
                     candidate_flags_load:launch_without_space
 
+# Only the cases of the level's own harnesses run.
+MUTANT_LEVEL_BAD_CASES = $(foreach case,$(MUTANT_BAD_CASES),$(if $(filter $(firstword $(subst :, ,$(case))),$(MUTANT_PROOFS)),$(case)))
+
 mutant-proofs-bad: tools-formal
+	@[ -n "$(strip $(MUTANT_LEVEL_BAD_CASES))" ] || { echo "FAIL  no bad input for the harnesses $(MUTANT_PROOFS)"; exit 1; }
 	@failed=0; \
-	for case in $(MUTANT_BAD_CASES); do \
+	for case in $(MUTANT_LEVEL_BAD_CASES); do \
 	  name=$${case%%:*}; patch=$${case#*:}; job=$(MUTANT_FORMAL_DIR)/bad_$$patch; \
 	  $(call mutant_proof,$$name,tests/mutants/bad/$$patch.patch,$$job); \
 	  read result status seconds < $$job/status.txt; \
