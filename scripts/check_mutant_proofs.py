@@ -48,7 +48,7 @@ def main():
     if arguments.design not in inputs:
         fail(f"the run in {arguments.run} did not read {arguments.design}")
     stale = sorted(name for name, value in inputs.items()
-                   if (name == arguments.design or name.startswith("rtl/"))
+                   if (name == arguments.design or name.startswith(("rtl/", "tb/")))
                    and (not Path(name).is_file() or digest(name) != value))
     if stale:
         fail(f"the run in {arguments.run} read other versions of {', '.join(stale)}")
