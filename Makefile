@@ -356,7 +356,10 @@ mutant-proofs-equiv:
 # bench are proved here. Survivor 29 of release 2.1 (the index sign of lane 1)
 # was not equivalent: its proof found a counterexample. The bench's deep_fade
 # run now catches it (run r26), so it has no proof, harness or bad input here,
-# and its patch is a bad input of make bench-bad (tests/bench_bad/).
+# and its patch is a bad input of make bench-bad (tests/bench_bad/). The list
+# below is that of design.json. A level with a design file of its own sets
+# its list in its settings, and tests/mutants/survivors.csv pairs each
+# survivor of a design file with its proof (make check-mutant-proofs).
 MUTANT_PROOFS        ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot \
                         candidate_flags_load
 MUTANT_PROOF_SECONDS ?= 300
@@ -425,9 +428,13 @@ MUTANT_BAD_CASES := lane_magnitude_bit11:lane_output_bit \
                     candidate_flags_load:candidate_missing_at_push \
                     candidate_flags_load:launch_without_space
 
+# Only the cases of the level's own harnesses run.
+MUTANT_LEVEL_BAD_CASES = $(foreach case,$(MUTANT_BAD_CASES),$(if $(filter $(firstword $(subst :, ,$(case))),$(MUTANT_PROOFS)),$(case)))
+
 mutant-proofs-bad: tools-formal
+	@[ -n "$(strip $(MUTANT_LEVEL_BAD_CASES))" ] || { echo "FAIL  no bad input for the harnesses $(MUTANT_PROOFS)"; exit 1; }
 	@failed=0; \
-	for case in $(MUTANT_BAD_CASES); do \
+	for case in $(MUTANT_LEVEL_BAD_CASES); do \
 	  name=$${case%%:*}; patch=$${case#*:}; job=$(MUTANT_FORMAL_DIR)/bad_$$patch; \
 	  $(call mutant_proof,$$name,tests/mutants/bad/$$patch.patch,$$job); \
 	  read result status seconds < $$job/status.txt; \
