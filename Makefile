@@ -499,8 +499,12 @@ signoff-level: finish views
 	$(FLOORPLAN_CHECK) --chains $(PLACED_CHAINS) $(PLACED_DEF) || touch $(LEVEL_FAILED)
 	$(MAKE) --no-print-directory check-floorplan-bad check-chains check-chains-bad || touch $(LEVEL_FAILED)
 	$(MAKE) --no-print-directory checks-level checks-level-bad views-sdc-bad || touch $(LEVEL_FAILED)
+	$(MAKE) --no-print-directory check-mutant-proofs check-mutant-proofs-bad || touch $(LEVEL_FAILED)
 ifneq ($(filter $(TOP),$(LEVEL))$(DESIGN_SUFFIX),)
 	$(MAKE) --no-print-directory checks-source checks-source-bad bench-bad || touch $(LEVEL_FAILED)
+endif
+ifneq ($(DESIGN_SUFFIX),)
+	$(MAKE) --no-print-directory grid-compare grid-compare-bad grid-equiv grid-equiv-bad || touch $(LEVEL_FAILED)
 endif
 ifeq ($(LEVEL),$(TOP))
 	$(MAKE) --no-print-directory eco-wiring eco-wiring-bad || touch $(LEVEL_FAILED)
