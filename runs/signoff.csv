@@ -31,3 +31,19 @@ redhead_rlm_ns,setup_slack_ns,0.019519
 redhead_rlm_ns,synth_cells,52350
 redhead_rlm_ns,timed_endpoints,82814
 redhead_rlm_ns,wire_length_um,529720
+redhead_rlm_wide,bench_coreset_cycles,283
+redhead_rlm_wide,bench_fft_latency_cycles,2
+redhead_rlm_wide,cell_area_um2,10690
+redhead_rlm_wide,core_area_um2,31249
+redhead_rlm_wide,die_area_um2,32805
+redhead_rlm_wide,die_aspect_ratio,1.25
+redhead_rlm_wide,excepted_endpoints,328
+redhead_rlm_wide,exceptions,7
+redhead_rlm_wide,hold_slack_ns,0.008763
+redhead_rlm_wide,max_delays_ns,0.833
+redhead_rlm_wide,period_ns,0.833
+redhead_rlm_wide,power_mw,44.917
+redhead_rlm_wide,setup_slack_ns,0.014225
+redhead_rlm_wide,synth_cells,52518
+redhead_rlm_wide,timed_endpoints,82486
+redhead_rlm_wide,wire_length_um,526039
