@@ -510,7 +510,8 @@ STAGE_STAMPS_LAYOUT  ?= $(FLOW_DIR)
 STAGE_STAMPS_NETLIST ?= $(SYNTH_NETLIST)
 STAGE_STAMPS_GOALS   := place-report cts finish views eco pictures
 STAGE_STAMPS_CHANGE  := flow/cts.tcl
-STAGE_STAMPS_RERUN   := 5_1_cts 5_2_scan_order 5_3_hold 5_cts 5_cts.report 6_1_groute 6_2_route 6_3_vt 6_final \
+STAGE_STAMPS_RERUN   := 5_1_cts 5_2_scan_order 5_3_hold 5_cts 5_cts.report 6_1_groute 6_2_route 6_3_vt \
+  $(if $(FLOW_ECO),6_4_1_eco_edit 6_4_2_eco_nets 6_4_eco) 6_final \
   6_final.gds 6_final.report views.gds views.abstract views.slow views.fast views.func_sdc views.shift_sdc \
   7_1_eco_edit 7_2_eco_nets 7_eco picture.routed
 
