@@ -14,7 +14,8 @@ review of release 1.1 (commit 862c644), which also found that the ID register re
 2.0-R15 to 2.0-R19 come from the review of the plan for release 2.0 (power and area recovery), whose numbering
 continues from the first review, so 2.0-R15 is not R15. Rows 2.1-R20 to 2.1-R23 come from the review of the plan for
 release 2.1 (the 1.2 GHz speed grade) in the same way, and rows 2.2-R24 to 2.2-R27 from the review of the plan for
-release 2.2 (the north-south level ``redhead_rlm_ns``). The status column gives the final state of each finding
+release 2.2 (the north-south level ``redhead_rlm_ns``), and rows 2.3-R28 to 2.3-R33 from the review of the plan for
+release 2.3 (the wide-bank level ``redhead_rlm_wide``). The status column gives the final state of each finding
 with the run that covers it.
 
 2. Findings
@@ -356,3 +357,70 @@ The table below lists every finding.
      - ``make check-def-digest`` in ``make signoff``; sign-off ``rebuilt``
      - met: the clean build of f9464d4 and the two-level flow give the same routed DEF (sha256 67fbd2fe...) and the
        same views (run r28); no file of rtl/ changed
+   * - 2.3-R28
+     - The shared constraints gave the SRAM derate to ``*/fakeram_256x64`` only, and the grid script built the macro
+       grid for ``fakeram_256x64`` only. In the derivative the derate matches nothing or leaves the wide banks'
+       218 ps clock-to-output 10.9 ps optimistic each way, the wide banks' M4 supply pins get no strap, and the
+       drop report stops on an unknown macro.
+     - high
+     - The constraints name the grid macro by the pattern ``*/fakeram_256x*``, and the layout scripts, the drop
+       report (5.66 mW a wide bank) and the floorplan check by the level's ``GRID_MACRO``.
+     - sign-off ``sdc``, ``constrained``, ``grid`` and ``ir`` on the derivative; the released DEF digests
+     - met: the derivative's sign-off passes ``sdc`` 23 of 23, ``constrained`` 19 of 19, ``grid`` 7 of 7 and ``ir``
+       2 of 2 (drop 0.43%, run r32); the released levels give their routed DEFs again (67fbd2fe... and
+       5e2af24c..., runs r31 and r33) and the netlist of ``redhead_rlm`` its digest (b4000adb...)
+   * - 2.3-R29
+     - Every pin of the kit's macro sits at 0.012 um modulo the 0.048 um M4 pitch in R0 and the macro is 1,750
+       pitches tall, so a bank flipped to R180 or MX on 2.1's 2.16 um grid has all its pins half a pitch off track.
+       The floorplan check accepted only R0 and MY.
+     - medium
+     - A flipped bank's lower edge lies at 22.68 um (0.024 um modulo 0.048 um, on the row grid). The first
+       placements of R180/MX and R0/MY decide between them. The floorplan check holds each level to its own
+       orientations and every macro pin to an M4 track.
+     - floorplan check on the derivative with a bad input (a bank 24 nm off); router pin access
+     - met: R180/MX kept from the placements of run r31; ``macro_pin_tracks`` passes 1,143 pin shapes of 5 macros
+       and refuses the bank moved 24 nm (267 shapes off); the router left 0 violations (runs r31 and r32)
+   * - 2.3-R30
+     - The latency monitor, the netlist depth check and the scan write check named eight banks with bank b feeding
+       slot b, so the checks of the four-cycle bound and of the SRAM write block under ``scan_en`` could not run
+       on the wide grid, whose bank 0 feeds lanes 4 and 5 at slot 4.
+     - medium
+     - The three checks take each level's bank count and bank-to-slot map (``GRID_BANKS``,
+       ``GRID_SLOTS_PER_BANK``), bank w of the derivative feeding slots 2w and 2w+1.
+     - ``check-latency``, ``check-depth`` and ``check-scan-write`` on the derivative, each with a bad input of
+       that level
+     - met: on the derivative every lane input load follows its bank address load by 4 cycles, each bank reaches
+       its lanes through exactly 4 stages, and no write reaches any of the 5 SRAMs under ``scan_en``; the extra
+       address stage of bank 1, the crossed and shortened lane 5 and the open write gate of bank 2 are refused
+       (run r32)
+   * - 2.3-R31
+     - Choosing the derivative's grid in the RTL by a parameter needs a generate scope, which renames every grid
+       cell of the default build, so the routed DEF of ``redhead_rlm`` cannot keep its digest and the path groups
+       and checks that match ``u_grid.bank*`` match nothing.
+     - medium
+     - The derivative's grid keeps the name and ports of ``rlm_grid`` in rtl/wide/ and is chosen by
+       design_wide.json; no other file of rtl/ changes. The default netlist's digest is compared before any
+       layout.
+     - ``check-netlist-digest`` and ``check-def-digest`` in ``make signoff``; the grid comparison and proof
+     - met: the netlist of ``redhead_rlm`` is b4000adb... and the routed DEFs of both released levels keep their
+       digests (run r33); the wide grid equals the grid of 2.1 on 60,000 cycles of seeded traffic and by an
+       unbounded proof (run r32)
+   * - 2.3-R32
+     - The first plan gave the derivative ID 0x524C4D03, but the ID names the register interface's revision, and
+       the register case reads 0x524C4D02 strictly, so run ``regs`` would fail and a parent's software that checks
+       for 2.x would refuse a drop-in part.
+     - medium
+     - The derivative keeps 0x524C4D02. The bench and its cases run unchanged, and the integration notes say that
+       the grid variant is known from the views.
+     - every bench run of 2.2 on the derivative's RTL and netlist
+     - met: the 12 runs pass on the derivative's RTL in both simulators and on its netlist (sign-off ``bench`` 16
+       of 16 and ``gatesim`` 24 of 24, run r32); integration notes, section 10.1
+   * - 2.3-R33
+     - The lock holds the derivative's limits, which no earlier commit carries, so the lock check fails on every
+       earlier release rebuilt next to the current lock, and on every landing until the file is copied.
+     - low
+     - The first landing of 2.3 copies the locked file with a configuration. An earlier release is rebuilt next to
+       the lock as it stood at its release.
+     - the lock check in CI; the release runs
+     - met: the lock check passes on all three levels from commit af4e9aa on (runs r32 and r33); earlier releases
+       were not rebuilt in 2.3 (README, section 5.6)

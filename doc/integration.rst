@@ -817,3 +817,74 @@ Supply joints        M9 to the north and south edges                  M8 to the 
 Parent's drop share  1.16% left above the block (release 1.0)         0.5% from the bumps to the M8 strap ends
 Timing models        views/redhead_rlm_*.lib                          views/redhead_rlm_ns_*.lib
 ==================== ================================================ ================================================
+
+
+10. Level redhead_rlm_wide
+==========================
+
+``redhead_rlm_wide`` is release 2.1 with its grid built on four ``fakeram_256x128`` macros in place of eight
+``fakeram_256x64`` (Redhead-RLM block specification, sections 4.4 and 8.6), for a part whose memory list offers the
+wide macro. Its function, ID value, register map, constraints, budgets, every stated latency, outline, pin places
+and supply straps are those of release 2.1, so a parent takes it in 2.1's place without change. Sections 1 to 8
+apply to it, with the views and SRAMs below. The figures of this section are those of run r32 unless a row names
+another.
+
+10.1 Drop-in for release 2.1
+----------------------------
+
+The abstract's pins and supply shapes equal those of release 2.0, which 2.1 kept (``make check-lef-pins``), and its
+straps meet a top's as in section 2. The ID register reads 0x524C4D02 in every 2.x release and every level, since it
+names the revision of the register interface (Redhead-RLM interface specification, section 5). Software therefore
+cannot tell this level from ``redhead_rlm``, and needs no change. A parent knows the grid variant from the views
+that it integrates: the file names below, and in the Liberty models and the routed netlist the macro
+``fakeram_256x128`` of each bank instance.
+
+10.2 Views
+----------
+
+The views of this level are committed in views/ under the level's name and built by ``make
+LEVEL=redhead_rlm_wide views`` into build/flow_wide/views, where they keep the names of section 1.1. The macro in
+every view is named ``redhead_rlm``.
+
+============ ==================================== ===============================================
+View         Committed file                       Built file
+============ ==================================== ===============================================
+LEF          ``views/redhead_rlm_wide.lef``       ``build/flow_wide/views/redhead_rlm.lef``
+Liberty, SS  ``views/redhead_rlm_wide_slow.lib``  ``build/flow_wide/views/redhead_rlm_slow.lib``
+Liberty, FF  ``views/redhead_rlm_wide_fast.lib``  ``build/flow_wide/views/redhead_rlm_fast.lib``
+============ ==================================== ===============================================
+
+The GDS, netlist, SPEF and SDC of section 1.1 are built beside them and are not committed. What differs from the
+views of release 2.1 is listed below.
+
+==================== ================================================ ================================================
+Item                 Release 2.1 (``redhead_rlm``)                    ``redhead_rlm_wide``
+==================== ================================================ ================================================
+LEF                  pins, supply shapes and obstructions of 2.0      pins and supply shapes equal; the obstructions
+                                                                      follow the new bank block
+Liberty models       arcs of the 2.1 layout                           arcs of its own layout, at the same budgets
+Insertion delay      174 to 415 ps at SS                              204 to 444 ps at SS, carried in the models'
+                                                                      arcs
+Port and clock skew  15.0 ps and 30.0 ps                              29.4 ps and 40.6 ps
+Workload power       46.96 mW, SRAM views 5.0 mW                      44.92 mW, SRAM views 2.6 mW
+Static drop          0.52% at 47.0 mW                                 0.43% at 44.9 mW
+Routed netlist       nine SRAM instances                              five SRAM instances
+==================== ================================================ ================================================
+
+10.3 SRAM list
+--------------
+
+The table below lists the SRAMs of this level for memory test and repair.
+
+================================ ================= ========== =============================================
+Instance                         Macro             Size       Contents
+================================ ================= ========== =============================================
+``u_grid.bank[0].u_sram.u_ram``  fakeram_256x128   256 x 128  subcarriers 0 and 1 of each group of eight
+``u_grid.bank[1].u_sram.u_ram``  fakeram_256x128   256 x 128  subcarriers 2 and 3
+``u_grid.bank[2].u_sram.u_ram``  fakeram_256x128   256 x 128  subcarriers 4 and 5
+``u_grid.bank[3].u_sram.u_ram``  fakeram_256x128   256 x 128  subcarriers 6 and 7
+``u_table.u_sram.u_ram``         fakeram7_256x32   256 x 32   BLER table
+================================ ================= ========== =============================================
+
+Each SRAM is clocked through its own clock gate, five in all against nine in release 2.1, and its writes are
+blocked while ``scan_en`` is high, as in section 4.

@@ -76,7 +76,7 @@ specification. This document gives the function, the arithmetic, the floorplan a
 ----------
 
 ``clk`` (833 ps) drives every register but the ``pclk`` half of the APB bridge. ``pclk`` (200 MHz) is asynchronous
-to ``clk``. The SRAM clock pins take ``clk`` without a gate.
+to ``clk``. Each SRAM clock pin takes ``clk`` through the SRAM's own clock gate (section 4.3, revision 2.0).
 
 2.2 Resets
 ----------

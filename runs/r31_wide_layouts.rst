@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run r31: first layouts of redhead_rlm_wide and the ECO
-=====================================================
+======================================================
 
 Run r31 laid out level ``redhead_rlm_wide`` (design_wide.json, four ``fakeram_256x128`` banks) at commits af1fc0e
 and 780d8c4 with four threads per job. The RTL of the derivative is that of commit af4e9aa. Its synthesis gave
@@ -34,7 +34,7 @@ Figure                         w1 (R180, MX)  w1u (R0, MY)
 Setup WNS at placement, SS     +3.2 ps        +2.6 ps
 Endpoints under 0 ps           0              0
 Densest 10 um bin              55.9%          57.2%
-Congested gcells (global route) 90            115
+Congested gcells, estimate     90             115
 Static drop at placement       0.52%          0.52%
 ============================== ============== ==============
 

@@ -390,3 +390,27 @@ release 2.2 on, the stage column names the level of each run.
      - release 2.2: SIGNOFF PASS on both levels with 30 checks and the record, every own check and bad input of
        both, release runs PASS, CI 16 of 16 in 943 s; both layouts repeated runs r24 and r29; see
        r30_release_2.2.rst
+   * - r31
+     - af1fc0e, 780d8c4
+     - ``redhead_rlm_wide``: placements w1 and w1u, routed layouts w1 and w2 (ECO)
+     - +7.3 (w2, flow's extraction)
+     - 0
+     - +9.2 (w2, flow's extraction)
+     - 0 (90 congested gcells at placement, estimate)
+     - 0
+     - 10,690 (w2)
+     - R180/MX kept (+3.2 ps placed, densest bin 55.9%, against +2.6 ps and 57.2% for R0/MY); RTL frozen at af4e9aa;
+       first sign-off of w1 missed hold by 0.5 ps at FF (APB write data into the BLER table), closed by the ECO stage
+       with 393 buffers at a 2 ps margin; released DEF digests held; see r31_wide_layouts.rst
+   * - r32
+     - 780d8c4, 60f309f
+     - ``redhead_rlm_wide``: whole sign-off of w2 with ``--record``, own checks
+     - +14.2 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 3 of 3)
+     - 10,690
+     - SIGNOFF PASS with 29 checks, record written; 44.92 mW (SRAM views 2.6 mW against 5.0), drop 0.43%, 3,963
+       hold buffers (368 on scan inputs); every own check and bad input passed, grid comparison and proof
+       included; see r32_wide_signoff.rst
