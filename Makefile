@@ -54,8 +54,11 @@ SDC_FUNC  := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-SIGNOFF        := signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD)
+# SIGNOFF_RELEASE=1 applies the release bars to every sign-off run, so that one
+# run of make signoff serves as each level's release run.
+SIGNOFF_CONFIG  := signoff/$(LEVEL).toml
+SIGNOFF_RELEASE ?=
+SIGNOFF         := signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release)
 
 include tools/tools.mk
 include tools/eco.mk
