@@ -646,7 +646,14 @@ Release     Commit     Command                        Result
 2.2         a8fafa9    ``make signoff``               one synthesis, then the layouts of both levels in build/flow
                                                       and build/flow_ns, their views, both sign-off runs and the
                                                       own checks of each, side by side
+2.3         c4dba5e    ``make signoff                 both syntheses and the netlist digest, then the layouts of
+                       SIGNOFF_RELEASE=1``            the three levels in build/flow, build/flow_ns and
+                                                      build/flow_wide, their views, the three sign-off runs with
+                                                      the release bars and the own checks of each, side by side
 =========== ========== ============================== ===========================================================
+
+A release before 2.3 is rebuilt next to the lock as it stood at its release, since the lock of 2.3 holds the limits
+of ``redhead_rlm_wide``, which no earlier commit carries.
 
 At commit 862c644 the RTL of rtl/ is that of release 1.0, and the change of release 1.1 is eco/flag_missing/: its
 edit and the patches that make applies to a copy of the sources for the reference netlist and the patched bench. On an empty build folder ``make eco1-layout`` alone makes the ECO layout and then fails on its last line,

@@ -414,3 +414,16 @@ release 2.2 on, the stage column names the level of each run.
      - SIGNOFF PASS with 29 checks, record written; 44.92 mW (SRAM views 2.6 mW against 5.0), drop 0.43%, 3,963
        hold buffers (368 on scan inputs); every own check and bad input passed, grid comparison and proof
        included; see r32_wide_signoff.rst
+   * - r33
+     - c4dba5e
+     - three levels: ``make signoff SIGNOFF_RELEASE=1`` from a clean clone, CI
+     - +18.9, +19.5, +14.2 (sign-off)
+     - 0
+     - +5.9, +5.8, +8.8 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 3 of 3 on each)
+     - 10,606, 10,638, 10,690
+     - release 2.3: SIGNOFF PASS with the release bars on all three levels, 30 checks each with the record, every
+       own check and bad input, in 121 minutes; CI 26 of 26 in 686 s; every layout repeated its release or run r32;
+       a first attempt with six sign-off runs side by side ran out of memory and is not counted; see
+       r33_release_2.3.rst
