@@ -464,7 +464,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR
 # Every level is laid out from the netlist of its design and signed off
 # beside the others, each by its own configuration and with its own checks.
 # Both netlists are built first, and no layout starts unless the netlist of
-# design.json is still that of release 2.1. The checks that need only the
+# design.json is still that of release 2.4. The checks that need only the
 # sources run once for each design, in redhead_rlm for design.json and in a
 # level with a design file of its own for that design. Each level's log is
 # kept in the sign-off folder and its verdict lines printed.

@@ -546,14 +546,14 @@ digest_check = ( [ -f '$(3)' ] || { echo "FAIL  $(1): no reference digest for le
   if [ "$$actual" = "$$expected" ]; then echo "pass  $(1): $(2) is $(4) ($$actual)"; \
   else echo "FAIL  $(1): $(2) has sha256 $$actual, $(4) has $$expected"; exit 1; fi )
 
-# The synthesized netlist of design.json must stay that of release 2.1, whose
-# routed DEF the digest below holds. make signoff checks it before any layout
+# The synthesized netlist of design.json must stay that of release 2.4, whose
+# routed DEFs the digests of the levels hold. make signoff checks it before any layout
 # starts. The bad input is the netlist with one character of a port name
 # changed.
 NETLIST_DIGEST_DIR        = $(BUILD)/checks/netlist_digest
 NETLIST_DIGEST_NETLIST   := $(BUILD)/synth/$(TOP).v
-NETLIST_DIGEST_REFERENCE := tests/layout/$(TOP)_2.1.netlist.sha256
-NETLIST_DIGEST_RELEASE    = the netlist of release 2.1
+NETLIST_DIGEST_REFERENCE := tests/layout/$(TOP)_2.4.netlist.sha256
+NETLIST_DIGEST_RELEASE    = the netlist of release 2.4
 
 .PHONY: check-netlist-digest check-netlist-digest-bad
 check-netlist-digest:

@@ -33,5 +33,5 @@ TOP_TRIAL_PIN_MOVE := 5 0
 # =============================================================================
 # Release reference
 # =============================================================================
-# The routed DEF must stay that of release 2.1 byte for byte.
-DEF_DIGEST_REFERENCE := tests/layout/redhead_rlm_2.1.sha256
+# The routed DEF must stay that of release 2.4 byte for byte.
+DEF_DIGEST_REFERENCE := tests/layout/redhead_rlm_2.4.sha256

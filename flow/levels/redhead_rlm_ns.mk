@@ -35,5 +35,5 @@ TOP_TRIAL_PIN_MOVE := 0 5
 # =============================================================================
 # Release reference
 # =============================================================================
-# The routed DEF must stay that of release 2.2 byte for byte.
-DEF_DIGEST_REFERENCE := tests/layout/redhead_rlm_ns_2.2.sha256
+# The routed DEF must stay that of release 2.4 byte for byte.
+DEF_DIGEST_REFERENCE := tests/layout/redhead_rlm_ns_2.4.sha256

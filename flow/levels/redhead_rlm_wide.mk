@@ -12,9 +12,10 @@ GRID_MACRO       := fakeram_256x128
 GRID_BANKS          := 4
 GRID_SLOTS_PER_BANK := 2
 
-# Proofs of the sign-off survivors of design_wide.json. The four survivors sit
+# Proofs of the sign-off survivors of design_wide.json. The five survivors sit
 # in modules that both design files share, and no harness reads a grid file.
-MUTANT_PROOFS    ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid candidate_flags_load
+MUTANT_PROOFS    ?= lane_magnitude_bit11 candidate_word_select capture_queue_valid grid_write_snapshot \
+                    candidate_flags_load
 
 LEVEL_FLOW_DIR   := $(BUILD)/flow_wide
 FLOW_PLAN        := west_east
@@ -23,16 +24,6 @@ FLOW_ASPECT      := 1.25
 FLOW_CORRIDOR    := 19.44
 FLOW_OUTLINE     := 202.5x162.0
 FLOW_BANK_ORIENT ?= flipped
-
-# ECO on the routed database before finishing
-# Detailed routing took 9.4 ps of hold slack from the APB write data into the
-# BLER table (u_apb.wdata_c to wd_in) at FF, past the margin that hold repair
-# keeps before routing. Sign-off's extraction read that path 1.3 ps below the
-# flow's (-0.5 against +0.8 ps), so the routed layout is repaired to 2 ps at
-# the flow's extraction. The flow's 10 ps margin there would add 1,350
-# buffers for the one path.
-FLOW_ECO             := hold
-FLOW_ECO_HOLD_MARGIN := 2
 
 # Power grid
 PDN_EDGE_LAYER   := M9
@@ -46,3 +37,9 @@ PDN_M8_STRAPS    := -width 1.600 -spacing 3.800 -pitch 10.80 -offset 2.013
 TOP_TRIAL_EDGES    := south north
 TOP_TRIAL_STRIPS   := 0,12.28,237.06,22.28 0,174.28,237.06,184.28
 TOP_TRIAL_PIN_MOVE := 5 0
+
+# =============================================================================
+# Release reference
+# =============================================================================
+# The routed DEF must stay that of release 2.4 byte for byte.
+DEF_DIGEST_REFERENCE := tests/layout/redhead_rlm_wide_2.4.sha256
