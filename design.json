@@ -83,7 +83,8 @@
       "+test=backpressure",
       "+test=snapshot_order,snapshot_status",
       "+test=xcheck",
-      "+test=deep_fade"
+      "+test=deep_fade",
+      "+test=capture_spacing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -295,20 +295,23 @@ module tb;
       last_beat_edge  = -1;
       last_write_edge = -1;
 
-      // new head of the queue
+      // New head of the queue. Line 0 is sampled head_start edges after the
+      // edge that samples cap_new, at that same edge when head_start is 0.
       cap_desc    = fields[142:80];
       snapshot    = cap_desc.snapshot;
       cap_valid   = 1'b1;
       cap_allowed = fields[76];
       cap_new     = 1'b1;
-      @(negedge clk);
-      cap_new = 1'b0;
-      repeat (head_start - 1) @(negedge clk);
+      repeat (head_start) begin
+        @(negedge clk);
+        cap_new = 1'b0;
+      end
 
       for (int n = 0; n < lines; n++) begin
         drive(beats[line_next], line_next);
         line_next++;
         @(negedge clk);
+        cap_new = 1'b0;
       end
       drive_idle();
 

@@ -13,8 +13,11 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import rlm_model  # noqa: E402
 
-GOLD_CYCLES = 64
-HEAD_START = GOLD_CYCLES + 8
+# head_start counts the edges from the edge that samples cap_new to the one
+# that samples a capture's first bus line. An early capture has its matching
+# occasion first, 0 to EARLY_LAST edges after cap_new.
+HEAD_START = 8
+EARLY_LAST = 70
 LOG2_WIDTH = 16
 NO_LINE = 0xFFFF
 
@@ -85,43 +88,46 @@ def stream(rng, symbols, gap):
 # Captures
 # -----------------------------------------------------------------------------
 def plans(rng, count):
-    """(descriptor, allowed, head_start, gap, style) for each capture."""
+    """(descriptor, allowed, early, head_start, gap, style) for each capture."""
     fixed = [
-        (dict(comb=0, rb_start=0, n_rb=6), 1, HEAD_START, 0.0, "mixed"),
-        (dict(comb=1, rb_start=10, n_rb=12), 1, HEAD_START, 0.3, "mixed"),
-        (dict(comb=2, rb_start=191, n_rb=84), 1, HEAD_START, 0.0, "full"),
-        (dict(comb=3, rb_start=0, n_rb=84), 1, HEAD_START, 0.2, "mixed"),
-        (dict(comb=1, rb_start=40, n_rb=24), 0, HEAD_START, 0.0, "mixed"),
-        (dict(comb=2, rb_start=3, n_rb=18), 1, 10, 0.0, "mixed"),
-        (dict(comb=3, rb_start=255, n_rb=18), 1, HEAD_START, 0.1, "small"),
-        (dict(comb=0, rb_start=100, n_rb=30), 1, HEAD_START, 0.0, "flat"),
-        (dict(comb=2, rb_start=1, n_rb=84), 1, HEAD_START, 0.5, "mixed"),
+        (dict(comb=0, rb_start=0, n_rb=6), 1, 0, HEAD_START, 0.0, "mixed"),
+        (dict(comb=1, rb_start=10, n_rb=12), 1, 0, HEAD_START, 0.3, "mixed"),
+        (dict(comb=2, rb_start=191, n_rb=84), 1, 0, HEAD_START, 0.0, "full"),
+        (dict(comb=3, rb_start=0, n_rb=84), 1, 0, HEAD_START, 0.2, "mixed"),
+        (dict(comb=1, rb_start=40, n_rb=24), 0, 0, HEAD_START, 0.0, "mixed"),
+        (dict(comb=2, rb_start=3, n_rb=18), 1, 1, 10, 0.0, "mixed"),
+        (dict(comb=3, rb_start=255, n_rb=18), 1, 0, HEAD_START, 0.1, "small"),
+        (dict(comb=0, rb_start=100, n_rb=30), 1, 0, HEAD_START, 0.0, "flat"),
+        (dict(comb=2, rb_start=1, n_rb=84), 1, 0, HEAD_START, 0.5, "mixed"),
+        (dict(comb=0, rb_start=0, n_rb=12), 1, 1, 0, 0.0, "mixed"),
+        (dict(comb=3, rb_start=7, n_rb=6), 1, 1, 1, 0.0, "mixed"),
+        (dict(comb=1, rb_start=20, n_rb=42), 1, 1, 63, 0.0, "mixed"),
     ]
     result = []
     for index in range(count):
         if index < len(fixed):
-            fields, allowed, head_start, gap, style = fixed[index]
+            fields, allowed, early, head_start, gap, style = fixed[index]
         else:
             n_rb = 6 * rng.randint(1, 14)
             fields = dict(comb=rng.randint(0, 3), rb_start=rng.randint(0, min(255, 275 - n_rb)), n_rb=n_rb)
             allowed = int(rng.random() < 0.9)
-            head_start = HEAD_START if rng.random() < 0.9 else rng.randint(2, GOLD_CYCLES - 20)
-            # an early occasion must come before the Gold advance ends
-            gap = rng.choice((0.0, 0.0, 0.1, 0.4)) if head_start >= HEAD_START else 0.0
+            early = int(rng.random() < 0.1)
+            head_start = rng.randint(0, EARLY_LAST) if early else HEAD_START
+            gap = 0.0 if early else rng.choice((0.0, 0.0, 0.1, 0.4))
             style = rng.choice(("mixed", "mixed", "small", "full"))
         cap = rlm_model.CaptureDesc(snapshot=index % 2, carrier=rng.randint(0, 7), slot=rng.randint(0, 127),
                                     symbol=rng.randint(0, 13), cinit=rng.getrandbits(31), **fields)
-        result.append((cap, allowed, head_start, gap, style))
+        result.append((cap, allowed, early, head_start, gap, style))
     return result
 
 
-def capture_lines(rng, cap, head_start, gap, style):
+def capture_lines(rng, cap, early, gap, style):
     """Bus lines of one capture, the expected outcome and the line of its last span beat."""
     length = cap.last_beat + 1 + rng.randint(0, 12)
     matching = symbol_beats(rng, cap, length, style)
     other_symbol = (cap.symbol + 1) % 14
     symbols = []
-    if head_start >= HEAD_START:
+    if not early:
         # occasions that differ in one field only
         symbols.append((other_symbol, cap.slot, cap.carrier, symbol_beats(rng, cap, rng.randint(4, 30), "mixed")))
         symbols.append((cap.symbol, (cap.slot + 1) % 128, cap.carrier, symbol_beats(rng, cap, rng.randint(4, 30), "mixed")))
@@ -157,9 +163,9 @@ def main():
     captures = []
     rows = []
     missed_count = 0
-    for cap, allowed, head_start, gap, style in plans(rng, args.captures):
-        lines, cap_rows, noise_log, last_line = capture_lines(rng, cap, head_start, gap, style)
-        missed = int(not allowed or head_start < GOLD_CYCLES)
+    for cap, allowed, early, head_start, gap, style in plans(rng, args.captures):
+        lines, cap_rows, noise_log, last_line = capture_lines(rng, cap, early, gap, style)
+        missed = int(not allowed)
         missed_count += missed
         if missed:
             cap_rows = []
