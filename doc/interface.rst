@@ -4,7 +4,7 @@ Redhead-RLM interface specification
 
 Redhead-RLM is reached through its FFT bus, its result stream and an APB register port. This specification
 gives their ports, registers and packet, and the outcome of every conflict. It is at revision 2.1, the source of
-releases 2.1, 2.2 and 2.3. The revisions are listed below, and the rows that a revision changed name it.
+releases 2.1 to 2.4. The revisions are listed below, and the rows that a revision changed name it.
 
 ======== ======== ==========================================================================================
 Revision Release  Change
@@ -132,10 +132,12 @@ Address Name       Access  Fields                                               
                            valid
 0x008   ERR        W1C     [0] cap_full, [1] ev_full, [2] cap_param, [3] ev_param, [4] missed,          0
                            [5] flag_missing (revision 1.1)
-0x00C   MISSED     RO, WC  [15:0] missed captures, saturating; a write clears it                       0
+0x00C   MISSED     RO, WC  [15:0] missed captures, saturating; a write clears it, and a miss in the    0
+                           cycle of a clearing write is counted, so the register then reads 1
 0x010   NOISE0     RO      [11:0] noise_log of snapshot 0, signed, 1/32 log2 units                     0
 0x014   NOISE1     RO      [11:0] noise_log of snapshot 1                                              0
-0x018   LNP        RW      [9:0] LNP0 (sameAsREG-bundle), [25:16] LNP1 (allContiguousRBs)              0x01000085
+0x018   LNP        RW      [9:0] LNP0 (sameAsREG-bundle), [25:16] LNP1 (allContiguousRBs), both        0x01000085
+                           unsigned, 0 to 1023
 0x01C   FLAGCFG    RW      [1:0] oos_al, [3:2] is_al, [4] flag_gran                                    0x00000006
 0x020   THRESH     RW      [15:0] Q_out, [31:16] Q_in                                                  0x051F199A
 0x040   CAP0       RW      [2:0] carrier, [10:4] slot, [19:16] symbol, [25:24] comb, [28] snapshot     0
@@ -166,10 +168,10 @@ edge; the block specification, section 7, gives the edge at which an access acts
 
 Writes to the read-only registers ID, STATUS, NOISE0 and NOISE1 are answered OKAY and change nothing. In STATUS the
 capture level counts captures queued and not yet ended, the head included, and the evaluation level counts
-evaluations not yet started. Bit 8 is set from the first beat of a captured span to its last grid write, and bit 9
-from the start of an evaluation until its packet is in the result FIFO. A snapshot-valid bit is set when a capture
-of that snapshot ends ok, and cleared by reset, by a capture of that snapshot starting to write, or by a missed
-capture of that snapshot.
+evaluations not yet started. Bit 8 is set from the start-of-symbol beat at which a capture takes its occasion to its last grid
+write, and bit 9 from the start of an evaluation until its packet is in the result FIFO. A snapshot-valid bit is
+set when a capture of that snapshot ends ok, and cleared by reset, by a capture of that snapshot taking its
+occasion, or by a missed capture of that snapshot.
 
 The reset values give LNP0 = 133 (32 log2 18), LNP1 = 256, out-of-sync at aggregation level 8, in-sync at level 4,
 granularity 0, Q_out = 6554 (10%) and Q_in = 1311 (2%).
@@ -205,7 +207,9 @@ Requests                                  Outcome
 ========================================= ===============================================================
 Capture and evaluation on one snapshot    in the order queued, as the Redhead-RLM specification,
                                           section 6, says; an evaluation reads exactly the data of the
-                                          capture queued last before it on that snapshot
+                                          capture queued last before it on that snapshot; it must not
+                                          cover more RBs than that capture, and words beyond the
+                                          capture's span are undefined
 Estimator write and evaluation read on    the write takes every bank in its cycle; the read window waits
 one bank                                  before its bank address register, so its data are not changed
 Candidate engine and APB on the table     the engine's read goes first; the APB access waits for the next

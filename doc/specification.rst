@@ -2,7 +2,7 @@
 Redhead-RLM block specification
 ===============================
 
-This specification is at revision 2.3, the source of releases 2.1, 2.2 and 2.3. The revisions are listed below, and the text that
+This specification is at revision 2.4, the source of release 2.4. The revisions are listed below, and the text that
 a revision changed names it.
 
 ======== ======== ==========================================================================================
@@ -23,6 +23,9 @@ Revision Release  Change
 2.3      2.3      Sections 4.4 and 8.6 add the level ``redhead_rlm_wide``, whose grid is built on four 256 x 128
                   banks. The ports, the registers, the ID value and every stated latency are those of revision
                   2.1, and so are the outline, the pins and the supply straps.
+2.4      2.4      Section 6 states the clk edges from which a capture at the head of its queue watches for its
+                  occasion. It needs no time to prepare there. The ports, the registers, the ID value, every
+                  stated latency and the three levels are those of revision 2.3.
 ======== ======== ==========================================================================================
 
 1. Design
@@ -352,12 +355,23 @@ later by the bank address register load of the row that holds it.
 Captures and evaluations have separate queues (4 and 8 entries), each served in order. A snapshot is written by a
 capture and read by the evaluations that follow it.
 
-* A capture waits only for the evaluations that were queued before it on its snapshot.
+* A capture waits only for the evaluations that were queued before it on its snapshot. An evaluation has ended
+  once the last word of its packet is in the result FIFO.
 * An evaluation waits for the capture queued last before it on its snapshot, which must have ended.
 * The capture at the head of its queue watches every start-of-symbol beat. At the first one that matches its
   occasion it captures that symbol if the evaluations it waits for have ended. Otherwise it ends as missed.
   A missed capture is never matched again, because the sideband has no frame number and the same slot and symbol
   may carry no reference signal in the next frame.
+* A capture watches the start-of-symbol beats sampled at ``fft_in_`` from the 18th ``clk`` edge after the edge that
+  samples the last beat of the span of the capture before it, or from the 3rd edge after the edge that samples the
+  start-of-symbol beat of a missed capture before it. A capture pushed into an empty queue watches from the 3rd edge
+  after the edge at which its push acts (section 7). An earlier beat is not seen by it (revision 2.4).
+* A capture ends 17 edges after the edge that samples the last beat of its span at ``fft_in_``, and STATUS bit 8
+  falls one edge earlier. A missed capture ends at the second edge after the edge that samples its start-of-symbol
+  beat, and MISSED and ERR.missed are set at that edge.
+* A capture waits at the head for its occasion with no time-out, and the captures behind it and the evaluations
+  that wait for it wait too. Only a compute reset removes it, so the L1 controller must queue a capture only for
+  an occasion that will come.
 * A missed capture increments register MISSED, sets ERR.missed and leaves the snapshot's data unchanged. Every
   evaluation that waits for it returns a packet marked invalid, with zero BLER words and no flags.
 * An evaluation on a snapshot that has held no capture since reset also returns an invalid packet.
