@@ -9,7 +9,7 @@ The block is delivered as one hard macro. ``make views`` builds every view from 
 build/flow/views, and ``make signoff`` builds them before its run. The abstract and both timing models are also
 committed in views/, and the sign-off run checks that a rebuild gives the same files (Liberty figures within 1% or
 0.5 ps). After a change of the layout, ``make views-update`` copies the new ones there. The committed views are
-those of release 2.0 (run r21), whose M9 straps reach the north and south edges (section 2). Figures of this
+those of release 2.4 (run r34), whose M9 straps reach the north and south edges (section 2). Figures of this
 section that name no run are those of releases 1.0 and 1.1, each built from its own commit (section 8.2).
 
 1.1 Views
@@ -343,10 +343,11 @@ where the APB bridge's held fields now sit behind clock gates. Its cause was not
 needs no balancing with ``clk`` and its port registers stay within 3 ps of their mean.
 
 Both FFT stages are port registers, balanced to the mean arrival of ``clk``. The port budgets of the FFT bus
-(380 ps outside, 533 ps inside) count from the FFT's clock edge at its own registers, so the top must give the
+(380 ps outside, 425 ps inside) count from the FFT's clock edge at its own registers, so the top must give the
 block's ``clk`` pin the edge one insertion delay earlier than it gives the FFT's and the demodulator's registers.
 The Liberty models carry the insertion delay inside their arcs, so a top timed from the models sees any mismatch.
-``pclk`` needs no balancing with ``clk``.
+``pclk`` needs no balancing with ``clk``. It may stop while no APB transfer is under way, and the compute domain
+and the result stream go on without it.
 
 3.2 Resets
 ----------
@@ -482,7 +483,10 @@ The L1 controller uses the block as follows.
 
 1. After reset, wait until an access to ID is answered OKAY.
 2. Load the BLER table (TABLE, 256 words) and set LNP, FLAGCFG and THRESH with no evaluation queued.
-3. Queue a capture at least 200 cycles before its occasion, with CAP0 to CAP2 and CAP_PUSH.
+3. Queue a capture with CAP0 to CAP2 and CAP_PUSH so that it reaches the head of its queue before its occasion.
+   Its push must act at least 3 ``clk`` edges before the edge that samples the occasion's start-of-symbol beat, and
+   that beat must come at least 18 edges after the last span beat of the capture queued before it, or 3 edges after
+   the start-of-symbol beat of one that missed (block specification, section 6).
 4. Queue the evaluations of that snapshot with EV0 to EV3 and EV_PUSH, after the capture or at any time later.
 5. Read each packet from the result stream. A packet marked invalid belongs to a capture that missed its
    occasion, so queue the capture again for a valid frame.
@@ -649,7 +653,8 @@ Release     Commit     Command                        Result
 2.3         c4dba5e    ``make signoff                 both syntheses and the netlist digest, then the layouts of
                        SIGNOFF_RELEASE=1``            the three levels in build/flow, build/flow_ns and
                                                       build/flow_wide, their views, the three sign-off runs with
-                                                      the release bars and the own checks of each, side by side
+                                                      the release bars and the own checks of each, side by side;
+                                                      the wide level runs the ECO stage before finishing
 =========== ========== ============================== ===========================================================
 
 A release before 2.3 is rebuilt next to the lock as it stood at its release, since the lock of 2.3 holds the limits
@@ -718,15 +723,43 @@ The parent must take the new Liberty models and SDC and time the block at 833 ps
 spread of the arrivals given in section 3.1 are those of release 2.0, and the models of 2.1 carry the new ones.
 The 2.1 layout was not timed at 941 ps.
 
+8.5 Release 2.4
+---------------
+
+Release 2.4 makes a capture at the head of its queue ready for its occasion at once, with the edges of block
+specification section 6 (revision 2.4), and lays out each of the three levels again from the new netlist (run r34).
+A parent takes each level of 2.4 in the place of the same level of 2.3 with no change at the pins, the outline,
+the straps or the register map. The table below lists what changes against release 2.3.
+
+==================== ================================================ ================================================
+Item                 Release 2.3                                      Release 2.4
+==================== ================================================ ================================================
+Captures             a capture whose occasion came within 64 cycles   a capture watches from the 18th edge after the
+                     of its reaching the head ended as missed         last span beat of the capture before it, and
+                                                                      from the 3rd edge after its push into an empty
+                                                                      queue (section 6.3)
+Function, ID         ID 0x524C4D02                                    unchanged otherwise, and every stated latency
+Pins and outline     as 2.1 (``redhead_rlm``, ``redhead_rlm_wide``)   unchanged: the LEFs' pins, supply shapes and
+                     and 2.2 (``redhead_rlm_ns``)                     obstructions equal 2.3's
+Timing models        views of 2.1, 2.2 and 2.3                        new Liberty models at SS and FF and a new
+                                                                      stand-alone SDC for each level
+Workload power       46.96, 47.07 and 44.92 mW                        47.58, 47.70 and 44.86 mW
+Masks                                                                 every layer redrawn
+==================== ================================================ ================================================
+
+The parent must take the new Liberty models and SDC of its level. Software that left 80 cycles or more between
+two occasions works unchanged, and it may now leave less.
+
 
 9. Level redhead_rlm_ns
 =======================
 
-``redhead_rlm_ns`` is the netlist of release 2.1 laid out for a parent whose FFT lies south of the block, whose
+``redhead_rlm_ns`` is the netlist of ``redhead_rlm`` laid out for a parent whose FFT lies south of the block, whose
 PDSCH demodulator lies north of it and whose L1 controller lies to the east (Redhead-RLM block specification,
 section 8.5). Its function, ID value (0x524C4D02), register map, constraints, budgets and every stated latency are
 those of release 2.1. Sections 1 to 8 apply to it, with the outline, pins, supply joints, clock entry and views
-below. The figures of this section are those of run r29 unless a row names another.
+below. The figures of this section are those of release 2.2 (run r29) unless a row names another, and section 8.5
+gives what release 2.4 changes.
 
 9.1 Views
 ---------
@@ -829,12 +862,12 @@ Timing models        views/redhead_rlm_*.lib                          views/redh
 10. Level redhead_rlm_wide
 ==========================
 
-``redhead_rlm_wide`` is release 2.1 with its grid built on four ``fakeram_256x128`` macros in place of eight
+``redhead_rlm_wide`` is ``redhead_rlm`` with its grid built on four ``fakeram_256x128`` macros in place of eight
 ``fakeram_256x64`` (Redhead-RLM block specification, sections 4.4 and 8.6), for a part whose memory list offers the
 wide macro. Its function, ID value, register map, constraints, budgets, every stated latency, outline, pin places
 and supply straps are those of release 2.1, so a parent takes it in 2.1's place without change. Sections 1 to 8
-apply to it, with the views and SRAMs below. The figures of this section are those of run r32 unless a row names
-another.
+apply to it, with the views and SRAMs below. The figures of this section are those of release 2.3 (run r32) unless
+a row names another, and section 8.5 gives what release 2.4 changes.
 
 10.1 Drop-in for release 2.1
 ----------------------------

@@ -427,3 +427,15 @@ release 2.2 on, the stage column names the level of each run.
        own check and bad input, in 121 minutes; CI 26 of 26 in 686 s; every layout repeated its release or run r32;
        a first attempt with six sign-off runs side by side ran out of memory and is not counted; see
        r33_release_2.3.rst
+   * - r34
+     - 35f7476, c505886
+     - three levels: layouts of the 2.4 netlists, sign-off with ``--record`` and own checks
+     - +20.4, +27.8, +18.1 (sign-off)
+     - 0
+     - +6.4, +9.3, +9.1 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 3 of 3 on each)
+     - 10,709, 10,686, 10,686
+     - source 2.4: a capture is ready at the head of its queue; SIGNOFF PASS with 29 checks on each level; the
+       wide level no longer needs its ECO stage; a fifth mutant survivor paired with its existing proof; see
+       r34_source_2.4.rst
