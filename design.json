@@ -81,10 +81,9 @@
       "+test=reset_pclk",
       "+test=short_reset",
       "+test=backpressure",
-      "+test=snapshot_order,snapshot_status",
+      "+test=snapshot_order,snapshot_status,capture_spacing",
       "+test=xcheck",
-      "+test=deep_fade",
-      "+test=capture_spacing"
+      "+test=deep_fade"
     ]
   },
   "spec": "doc/specification.rst",

@@ -168,9 +168,10 @@ edge; the block specification, section 7, gives the edge at which an access acts
 
 Writes to the read-only registers ID, STATUS, NOISE0 and NOISE1 are answered OKAY and change nothing. In STATUS the
 capture level counts captures queued and not yet ended, the head included, and the evaluation level counts
-evaluations not yet started. Bit 8 is set from the start-of-symbol beat at which a capture takes its occasion to its last grid
-write, and bit 9 from the start of an evaluation until its packet is in the result FIFO. A snapshot-valid bit is
-set when a capture of that snapshot ends ok, and cleared by reset, by a capture of that snapshot taking its
+evaluations not yet started. Bit 8 is set from the start-of-symbol beat at which a capture takes its occasion and
+falls one edge before the capture ends, 7 edges after its last grid write (the block specification, section 6, gives
+the edges). Bit 9 is set from the start of an evaluation until its packet is in the result FIFO. A snapshot-valid
+bit is set when a capture of that snapshot ends ok, and cleared by reset, by a capture of that snapshot taking its
 occasion, or by a missed capture of that snapshot.
 
 The reset values give LNP0 = 133 (32 log2 18), LNP1 = 256, out-of-sync at aggregation level 8, in-sync at level 4,

@@ -127,7 +127,7 @@ Floorplan rules                 24 of 24       24 of 24       24 of 24
 5. Bench
 ========
 
-The bench gained run ``capture_spacing`` (commit ef77f44), written from block specification section 6. From a
+The bench gained test ``capture_spacing`` (commit ef77f44), written from block specification section 6. From a
 compute reset for each trial, it queues two captures early and presents the second one's start-of-symbol beat at
 every spacing from 1 to 100 edges after the edge that samples the first one's last span beat, 0 to 10 and 60 edges
 after a push into an empty queue acts, and 1 to 6 edges after the start-of-symbol beat of a missed capture. A beat
@@ -151,9 +151,12 @@ The estimator's unit bench (tb/unit/estimator, outside ``make``) modelled the 64
 expect every allowed capture to be taken, with early occasions 0 to 70 edges after the capture reaches the head.
 It passed on the new RTL (21,193 comparisons) and failed on the old one.
 
-The sign-off runs of section 3 ran the bench of release 2.3's runs list, since the new run joined the design files
-after them. ``signoff run --only bench --record`` on each level then ran the bench with it and renewed the bench
-figures of runs/signoff.csv.
+The sign-off runs of section 3 ran the bench of release 2.3's runs list, since the new test joined the design files
+after them. ``signoff run --only bench --record`` on each level then ran the bench with it as a thirteenth run and
+renewed the bench figures of runs/signoff.csv, which did not change. CI then failed the design check of the quick
+sign-off on both design files (``bench/runs: 13 runs (at most 12)``), a limit of the specification that the bench
+run alone does not read. The test now runs in the run of snapshot_order and snapshot_status (2.8 s in Verilator),
+and the design check passed with 12 runs. A first release build, started before CI had ended, was stopped for it.
 
 6. Not checked
 ==============
