@@ -655,6 +655,8 @@ Release     Commit     Command                        Result
                                                       build/flow_wide, their views, the three sign-off runs with
                                                       the release bars and the own checks of each, side by side;
                                                       the wide level runs the ECO stage before finishing
+2.4         a9613d6    ``make signoff                 the same on the source of 2.4, with no ECO stage
+                       SIGNOFF_RELEASE=1``
 =========== ========== ============================== ===========================================================
 
 A release before 2.3 is rebuilt next to the lock as it stood at its release, since the lock of 2.3 holds the limits

@@ -439,3 +439,16 @@ release 2.2 on, the stage column names the level of each run.
      - source 2.4: a capture is ready at the head of its queue; SIGNOFF PASS with 29 checks on each level; the
        wide level no longer needs its ECO stage; a fifth mutant survivor paired with its existing proof; see
        r34_source_2.4.rst
+   * - r35
+     - a9613d6
+     - three levels: ``make signoff SIGNOFF_RELEASE=1`` from a clean clone, the wide level again alone, CI
+     - +20.4, +27.8, +18.1 (sign-off)
+     - 0
+     - +6.4, +9.3, +9.1 (sign-off)
+     - not recorded
+     - 0 (sign-off DRC 3 of 3 on each)
+     - 10,709, 10,686, 10,686
+     - release 2.4: SIGNOFF PASS with the release bars on all three levels, 30 checks each with the record, every
+       own check and bad input; the wide level's first sign-off run was stopped when the machine ran out of memory
+       and passed when run again alone; every layout repeated run r34; CI 26 of 26 in 525 s; see
+       r35_release_2.4.rst
