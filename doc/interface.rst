@@ -182,8 +182,8 @@ granularity 0, Q_out = 6554 (10%) and Q_in = 1311 (2%).
 
 A capture is queued by writing CAP0 to CAP2 and then CAP_PUSH. It is refused with PSLVERR, ERR.cap_param set and
 nothing queued when ``n_rb`` is not a multiple of 6 from 6 to 84, when ``rb_start + n_rb`` exceeds 275, or when
-``symbol`` exceeds 13. It is refused with PSLVERR and ERR.cap_full when four captures are queued. A push to a full queue with illegal
-fields sets both ERR bits.
+``symbol`` exceeds 13. It is refused with PSLVERR and ERR.cap_full when four captures are queued at the edge after
+the one at which the push acts. A push to a full queue with illegal fields sets both ERR bits.
 
 An evaluation is queued by writing EV0 to EV3 and then EV_PUSH. With N_CCE = n_rb nsym / 6, NB = n_rb nsym / L
 and C_a = floor(N_CCE / L_a) for L_a = 2, 4, 8, 16, it is refused with PSLVERR, ERR.ev_param set and nothing queued
@@ -196,7 +196,9 @@ when any of the following holds:
 * the shift index exceeds 274, interleaved or not (a non-interleaved evaluation ignores R);
 * for some level, M > 0 and M > 8, C_a = 0, M > C_a or Y >= C_a.
 
-It is refused with PSLVERR and ERR.ev_full when eight evaluations are queued.
+It is refused with PSLVERR and ERR.ev_full when eight evaluations are queued at the edge after the one at which the
+push acts. A capture that ends, or an evaluation that starts, at that edge therefore makes room for a push (the
+block specification, section 7, gives the edge at which an access acts).
 
 7. Shared resources
 ===================
